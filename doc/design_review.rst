@@ -1,0 +1,99 @@
+.. ===========================================================================
+.. design_review.rst  Review findings and their coverage
+.. ===========================================================================
+
+=====================================
+Kangasala-CBF design review findings
+=====================================
+
+1. Serious findings of the plan review
+======================================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. The table below keeps each serious
+finding with its failing case, severity, the fix taken and the bench run
+or layout run that covers it. Bench runs are named by their ``+test``
+argument.
+
+=====  ===============================================  ========  ===============================================  ================================
+No.    Failing case                                     Severity  Fix                                              Covered by
+=====  ===============================================  ========  ===============================================  ================================
+R1     A table write meets the front end's read of the  high      Write on port A in the cycle after port B read   ``r1_table``, RAM wrapper
+       same word once in 176 writes, and the macro                that word, wrapper assertion on equal            assertion in every run
+       has no conflict handling.                                  addresses.
+R2     After reset the high taps read history never     high      DAC held at 0 and no history or capture until    ``resets``, four-state check
+       written, giving full-scale kicks for about                 the counter is aligned, fill count masks taps.   in every run
+       1,400 cycles.
+R3     A marker that reloads the counter breaks the     high      Free-running counter, marker only compared,      ``markers``
+       176-cycle spacing of history reads and                     moved after two consistent turns or on
+       write-backs.                                               command, mute and fill restarted.
+R4     Raw samples in the history put the offset on     high      x = sat12(adc - offset) once, feeding tap 0,     ``rails``
+       taps 1 to 7, and storing x - offset in 12 bits             history and capture.
+       wraps.
+R5     P grows without bound on a silent mode, so the   high      P clamped, update skipped below a threshold, P   ``silent_then_growing``
+       ratio is garbage when the beam returns.                    reloaded on reset and slot reassignment.
+R6     Without the tune in the kernel, mode 10 at ν =   high      Each lane steps its twiddle by (μ + ν)/176 and   ``tune_leak``
+       0.2 leaks 26 % into mode 11.                               restarts at bunch 0 of every turn.
+R7     Wrong lane-count rules for three and five lanes  high      Corrected formula and intervals, L * T <= 88     ``workload``
+       left under 20 % of the interval free.                      qclk cycles, assertion in the fit.
+R8     DAC setup margin about 0.3 ns at the slow        high      ``dac_clk`` delayed by about 1.5 ns, DAC         sign-off timing of the DAC ports
+       corner.                                                    registers and driver on one branch.
+R9     The latency figure counted RTL edges while the   medium    DAC register at edge 6, the pins' delay added    ``workload`` figure, latency
+       pins add about one cycle.                                  by the latency script.                           script at the pins
+R10    The chained ring had no clock output for the     high      ``rclk_out`` forwarded on its own pad, outputs   ``ring``, sign-off timing of
+       next chip.                                                 timed against it.                                the ring ports
+R11    Fit RAMs on gated qclk cannot answer ring reads  medium    Fit RAMs on the free-running qclk, engine has    ``fit_reads``
+       between captures.                                          priority.
+R12    Insertion delay about 4.0 ns with the gates at   medium    bclk pad in the middle of the west edge, a       insertion-delay script on every
+       the west end.                                              trunk to the gates at the core centre.           tree
+=====  ===============================================  ========  ===============================================  ================================
+
+2. Findings of the second review
+================================
+
+A second reading of the plan found the cases below. Each held for the
+plan. The fix is in the specification, the reference model and the RTL.
+
+=====  ===============================================  ========  ===============================================  ================================
+No.    Failing case                                     Severity  Fix                                              Covered by
+=====  ===============================================  ========  ===============================================  ================================
+S1     The image of the real samples at the mirrored    high      zf(t) = z(t) - e^(-j2πν) z(t-1) before the RLS,  ``image``
+       frequency passes at 76 % and pulls the fitted              which cancels the image and keeps the ratio.
+       ratio of mode 0 at ν = 0.2 to magnitude 0.40.
+S2     After a time-out the toggle handshake can pair   high      BUSY until the acknowledge matches the request,  ``ring``
+       a late acknowledge with the next access, so                late reply discarded, toggles cleared by a
+       every later reply is one access late.                      core reset.
+S3     A slot reassigned to a silent mode keeps         high      λ reloaded with P at the capture where the new   ``silent_then_growing``
+       publishing the old mode's ratio, and after                 mode takes effect, a valid bit per slot.
+       power-up random RAM contents.
+S4     The first marker after reset ends the DAC hold   high      The first marker loads the counter, the hold     ``markers``, ``resets``
+       before the counter is aligned, so for a turn               ends only on a marker at the expected count.
+       each bunch uses another bunch's offset.
+S5     A capture running when the marker shifts is      medium    Any marker error or counter move aborts the      ``markers``, ``errors``
+       still transformed, and the wrong ratio stays in            capture, which is counted and never
+       the fit state.                                             transformed.
+S6     The effect of a bunch's enable bit was not       medium    Two bits: ``FB_EN`` removes the filter term,     ``excite``, ``rails``
+       defined, so drive, model and operator could                ``EXC_EN`` the excitations, the sample is
+       disagree.                                                  still measured, applied in ``kcbf_drive``.
+=====  ===============================================  ========  ===============================================  ================================
+
+3. Other findings adopted
+=========================
+
+The findings below were adopted without a dedicated run.
+
+* The east edge drives fifteen 30 mA outputs into 10 pF at 100 MHz, so it
+  carries a second I/O supply pair.
+* Channels between macros carry soft placement blockages and the macros
+  40 um halos, since narrow channels failed global routing on a similar
+  block.
+* A trigger during a capture is ignored and counted, and a capture due
+  while its RAM is held is skipped and counted as an overrun.
+* The ADC registers sample on the falling edge, which the input pad delays
+  by about 0.55 ns more than the rising edge.
+* The phase counter is cleared synchronously by ``test_mode``, so it stays
+  in a scan chain.
+
+The question of ring bandwidth for reading all three chips' ratios every
+interval was not adopted. No read rate is required, and the results are
+double-buffered with a sequence number, so software reads at its own pace.

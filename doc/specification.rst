@@ -1,0 +1,600 @@
+.. ===========================================================================
+.. specification.rst  Kangasala-CBF datasheet and design specification
+.. ===========================================================================
+
+==============================================
+Kangasala-CBF bunch-by-bunch feedback datasheet
+==============================================
+
+1. Description
+==============
+
+Kangasala-CBF is a bunch-by-bunch feedback and growth-rate mapping chip for
+a ring of 176 buckets at 100 MHz RF, so a turn lasts 1.76 us. One chip
+serves one transverse plane. In every cycle of the bunch clock ``bclk`` it
+takes one 12-bit ADC sample of one bunch, filters it along turns with an
+8-tap FIR, adds two excitations and drives a 14-bit DAC word to the kicker.
+Every capture interval it captures eight consecutive turns, projects them
+onto 32 selected coupled-bunch modes and fits each mode's one-step ratio by
+recursive least squares (RLS). Software reads the ratios, and takes the
+growth rate and tune shift from them, over a register ring that chains the
+chips of the three planes.
+
+The chip is built flat in IHP SG13G2 as one sign-off level named ``kcbf``.
+The top module ``kcbf_chip`` holds the pad ring and one instance ``u_core``
+of ``kcbf_core``. It has about 32,000 standard cells and eight SRAM macros.
+The port list, the register map and the ring frame are given in the
+Kangasala-CBF interface document. All behaviour that software and the
+neighbouring chips can see is defined there and in this document.
+
+1.1 Main figures
+----------------
+
+The figures below are the design targets. Measured values are in the
+README, each with the run that gave it.
+
+=================================  ==============================  ==========
+Figure                             Condition                       Target
+=================================  ==============================  ==========
+Bunch clock                        slow corner, 1.08 V, 125 C      100 MHz
+ADC pins to DAC pins               slow corner                     <= 10 bclk
+Transform of one capture           ``NUM_LANES`` = 4               11,264 hclk
+Capture interval                   ``NUM_LANES`` = 4               160 turns
+Insertion delay, bclk pad to sink  slow corner                     3.5 ns
+Skew within a domain               every corner                    0.6 ns
+Skew across a crossing             bclk, hclk, qclk                0.8 ns
+Static IR drop                     each rail                       3 %
+=================================  ==============================  ==========
+
+2. Clocking
+===========
+
+2.1 Clocks
+----------
+
+The chip has one clock source for the signal path and one asynchronous
+ring clock. The table below gives every clock by its constraint name.
+
+==========  ======================================  ======  ====================================
+Clock       Source                                  Period  Registers
+==========  ======================================  ======  ====================================
+bclk        port ``bclk``                           10 ns   front end, filter, drive, capture
+hclk        bclk through a clock gate, every 2nd    20 ns   capture reads, transform
+qclk        bclk through a clock gate, every 4th    40 ns   fit, fit RAMs, registers, shadow
+dac_clk     bclk inverted and delayed, port         10 ns   none, forwarded to the DAC
+rclk        port ``rclk``                           100 ns  ring interface
+rclk_out    rclk forwarded to port ``rclk_out``     100 ns  none, forwarded to the next chip
+==========  ======================================  ======  ====================================
+
+Setup uncertainty is 3 % of each period and hold uncertainty is 50 ps.
+
+2.2 Dividers
+------------
+
+The dividers are clock gates and not toggling registers. A 2-bit phase
+counter ``phase`` on bclk counts up by one at every rising bclk edge. It is
+held at 0 while the bclk reset is asserted and while ``test_mode`` is high.
+Three ``sg13g2_slgcp_1`` gates in ``kcbf_clkgen`` carry the three clocks:
+
+================  ===============================  =============================
+Gate instance     Enable (``GATE``)                Output
+================  ===============================  =============================
+``u_bclk_gate``   1                                bclk tree root
+``u_hclk_gate``   ``phase[0] == 1``                hclk, rises when phase goes 1->2 and 3->0
+``u_qclk_gate``   ``phase == 3``                   qclk, rises when phase goes 3->0
+================  ===============================  =============================
+
+The test enable ``SCE`` of every gate is ``test_mode``. Therefore hclk and
+qclk are single bclk pulses and share the edges of bclk. Counting the first
+rising bclk edge at which ``phase`` leaves 0 after reset release as edge 1,
+hclk first rises at edge 2 and qclk at edge 4. The same holds after
+``test_mode`` falls. No negative-edge register is clocked by hclk or qclk.
+
+In the constraints hclk and qclk are generated clocks on the gate outputs
+with ``-edges {1 2 5}`` and ``-edges {1 2 9}``. All paths among bclk, hclk
+and qclk are timed at the spacing of the edges, and no false path or clock
+group is set among them.
+
+2.3 Engine clock gates
+----------------------
+
+The transform lanes run on hclk through a fourth gate, ``u_xform_gate`` in
+``kcbf_xform``, which is enabled while a transform is running. The fit
+engine runs on qclk through ``u_fit_gate`` in ``kcbf_fit``, enabled while
+an update or a publication is in progress. Control logic that starts the
+engines stays on the free-running hclk and qclk. The fit RAMs are clocked by
+the free-running qclk, so a ring read of a published result is served while
+the engine is gated off. Both gates are ``sg13g2_slgcp_1`` with ``SCE`` on
+``test_mode``.
+
+2.4 Forwarded clocks
+--------------------
+
+``dac_clk`` is bclk inverted and delayed by about 1.5 ns at the slow corner,
+so the DAC samples the word near the middle of the bclk cycle after the DAC
+register loaded it. The inverter and the delay cells sit in
+``kcbf_clkgen`` behind the bclk gate, and the DAC registers hang on the
+same clock branch. ``rclk_out`` is the ring clock after the ring clock mux,
+driven to its pad. In scan shift mode the ring clock mux selects bclk.
+
+3. Resets
+=========
+
+3.1 Reset sources
+-----------------
+
+The table below lists the resets and what each clears.
+
+===========================  =====================================  ==========================
+Reset                        Clears                                 Minimum length
+===========================  =====================================  ==========================
+``rst_n`` low                every register of the chip             1 us while bclk and rclk run
+Core reset bit (ring)        bclk, hclk and qclk logic              8 rclk cycles (800 ns)
+===========================  =====================================  ==========================
+
+``rst_n`` asserts asynchronously. Its release is synchronized by two
+registers in bclk and two in rclk. The bclk reset also clears the hclk and
+qclk registers, whose release is timed as a synchronous path. While a reset
+is asserted the phase counter is held at 0, so hclk and qclk do not pulse.
+
+The core reset bit is register ``CORE_RESET`` of the ring interface. While
+it is 1, the bclk reset synchronizer is held in reset, so the bclk, hclk and
+qclk logic is reset while the ring interface keeps running. The ring
+interface keeps answering accesses to its own registers. Every access to
+the core while the core reset bit is set, and for 16 rclk cycles after it is
+cleared, is answered with status ``RESET`` and is not passed on. Those 16
+cycles cover the bclk synchronizer, the first qclk pulse and the
+synchronizers of the handshake.
+
+The minimum lengths hold when bclk runs. Without bclk the core reset takes
+effect when bclk returns, since the synchronizer is cleared asynchronously
+and released by bclk.
+
+3.2 State after reset
+---------------------
+
+After ``rst_n`` or a core reset every counter, status bit and handshake
+toggle of the reset logic is 0 and every configuration register takes its
+reset value from the register map. The bunch counter is not aligned, so
+the DAC word is 0, no history is written and no capture starts until the
+counter is aligned again (section 4.2). The offset table is cleared to 0
+to offset 0 with both enables on by the front end in the first 177 bclk
+cycles after the reset (section 4.3). The fit marks every mode slot for reload (section 6.4), and the
+published valid bits are 0.
+
+4. Front end, filter and drive
+==============================
+
+4.1 Sample path
+---------------
+
+``adc_data`` is a 12-bit two's complement sample. ``adc_rev`` is high with
+the sample of bunch 0 of every turn. Both are registered on the falling
+bclk edge by the ADC registers beside the west pads. In the following
+description the rising bclk edge after the ADC launched sample n is edge 0.
+
+=====  =====================================================================
+Edge   Action
+=====  =====================================================================
+0.5    ADC registers load the sample and the marker (falling edge)
+1      the sample is retimed to the rising edge
+2      x = sat12(adc - offset) is registered, with the bunch's table bits
+3      the tap-0 product c0 * x is registered
+4      the filter sum y = c0 * x + (taps 1 to 7) is registered
+5      the DAC word is computed and saturated to 14 bits
+6      the DAC register loads the word
+6.5    the DAC samples it on the rising edge of ``dac_clk``
+=====  =====================================================================
+
+sat12 clamps to the range -2048 to 2047. The same value x feeds tap 0, the
+history write-back and the capture.
+
+4.2 Bunch counter and marker
+----------------------------
+
+The bunch counter ``bunch`` runs freely from 0 to 175 and wraps to 0. It
+names the bunch of each sample. The marker is seen at count c when
+``adc_rev`` is high with the sample whose count is c. The counter has three
+states.
+
+==========  ==========================================================  ===================
+State       Leaves when                                                 Drive and history
+==========  ==========================================================  ===================
+SEEK        a marker is seen: the counter is loaded so that the         held at 0
+            marker's sample is bunch 0, and the state becomes CHECK
+CHECK       the next marker is seen at count 0: state ALIGNED.          held at 0
+            A marker at another count loads the counter again.
+ALIGNED     see below                                                   running
+==========  ==========================================================  ===================
+
+Reset and the ``REALIGN`` command of the control register put the counter
+in SEEK. In ALIGNED a marker at count 0 is correct. A marker at another
+count, or count 0 passing without a marker, is a marker error: the sticky
+status bit ``MARKER_ERR`` is set, ``MARKER_ERRORS`` counts, and a running
+capture is aborted (section 5.1). When a marker is seen at the same nonzero
+count c on two consecutive turns, the counter is moved so that this
+position becomes bunch 0 and the state becomes CHECK. A missing marker
+alone never moves the counter. The marker that moves the counter is not
+counted as an error. The front end keeps the count of the last wrong
+marker until the next turn, and entering ALIGNED clears it. In CHECK a
+count 0 without a marker is not an error.
+
+The state that applies to a sample is the state after that sample's own
+marker was checked. So the sample whose marker loads the counter is bunch
+0 in CHECK, and the sample whose marker completes the check is bunch 0 of
+the first aligned turn. A marker error leaves that sample in ALIGNED, and
+the sample whose marker moves the counter is bunch 0 in CHECK.
+
+The front end also keeps the value of ``phase`` (section 2.2) at the last
+marker in register ``CLOCK_PHASE``, so the relation between the turn and
+the hclk and qclk edges can be read.
+
+In SEEK and CHECK the DAC word is 0, no history word is written, no
+capture starts and the fill count is 0. A move therefore restarts the mute
+and the fill. ``ALIGNED`` is the status bit of that state.
+
+4.3 Offset and enable table
+---------------------------
+
+Each bunch has one word in the offset table ``u_offset_ram``:
+
+=====  =========================================================
+Bits   Field
+=====  =========================================================
+11:0   offset, two's complement, subtracted from the ADC sample
+12     ``FB_EN``: the bunch receives the filter output
+13     ``EXC_EN``: the bunch receives the excitations
+31:14  zero
+=====  =========================================================
+
+Port B is read once per bclk cycle, for the bunch whose sample arrives a
+fixed number of cycles later. A table write from the register interface is
+held in one pending slot and is written on port A in the cycle just after
+port B read that address, which leaves 175 cycles before the next read.
+The RAM wrapper asserts that the two ports never address one word in one
+cycle. A write to an address above 175 is written in the first cycle. A
+second table write waits until the slot is empty, at most 177 bclk cycles.
+
+After a reset the front end writes 0x3000 (offset 0, both enables on) to
+words 0 to 175 by the same rule, so the table is defined 177 cycles after
+the reset ends. Table writes from the ring wait for this clear.
+
+A disabled bunch is measured as usual. Its x is written to the history and
+the capture. ``FB_EN`` = 0 removes only the filter term from its DAC word,
+and ``EXC_EN`` = 0 removes only the excitations. ``kcbf_drive`` applies
+both bits.
+
+4.4 Filter
+----------
+
+The filter output for a sample of bunch b is
+
+    y = sum over k of c_k * x_k,   k = 0 to 7
+
+where x_0 is the current x of bunch b, x_k its value k turns earlier and
+c_k the signed 16-bit coefficient ``FIR_COEF`` k. The products are exact
+and the sum is 31 bits wide, so nothing saturates in the filter.
+
+The history of bunch b is one 96-bit word across ``u_hist_ram[0:2]``,
+holding its last eight values of x, 12 bits each, newest in bits 11:0 of
+``u_hist_ram[0]``. The history word is read several cycles ahead, taps 1
+to 7 are summed before x arrives, and the word shifted by one sample with x
+in the newest place is written back at edge 3. The oldest value of the word
+read is not used by the filter.
+
+The fill count f is 0 in the first aligned turn and counts up by one at
+every later bunch 0 in ALIGNED, up to 7. Tap k with k > f is treated as 0. So a tap never
+reads a history word that was not written since the counter became
+aligned.
+
+4.5 Drive
+---------
+
+Each excitation e (0 and 1) has a 24-bit phase accumulator that steps by
+
+    step = ((mode * 65536 + tune) * 1525201) >> 20
+
+per bclk cycle, where mode (0 to 175) and tune (16-bit fraction of a turn)
+are the fields of ``EXC_FREQ`` e. The step is the fraction (mode + tune /
+65536) / 176 of a turn in units of 2^-24. The accumulator is 0 while the
+excitation is inactive or the counter is not ALIGNED. The sample of bunch
+0 of the first turn in which both hold uses phase 0, and every later
+sample the previous phase plus the step, modulo 2^24. The excitation value is
+
+    s = SINE(phase[23:14])
+    v = (s * EXC_AMP) >> 11
+
+with ``EXC_AMP`` unsigned 12 bits and SINE(k) = round(2047 * sin(2 pi k /
+1024)). The shift is arithmetic and rounds towards minus infinity.
+
+An excitation is active while ``EXC_ON`` e of the control register is 1,
+and also for ``EXC_BURST`` turns after a rising edge of ``trig_excite``
+(synchronized, taking effect at the next start of a turn). A burst
+activates both excitations, and a new trigger edge restarts its count.
+``EXC_EN`` = 0 does not stop the phase accumulator.
+
+The DAC word of a sample of bunch b is
+
+    d = sat14(F + E)
+    F = (y >> 14)                 if FB_ON and FB_EN(b), else 0
+    E = v_0 + v_1 over the active excitations, if EXC_EN(b), else 0
+
+with sat14 clamping to -8192 to 8191. ``dac_data`` is 14-bit two's
+complement. While the counter is not ALIGNED, d is 0.
+
+4.6 Latency
+-----------
+
+The DAC register loads at edge 6 and the DAC samples at edge 6.5, plus the
+delay of ``dac_clk`` at the pins. The bench figure ``latency_cycles`` is
+6.5. At the pins the slow-corner ``dac_clk`` delay of about 9.7 ns adds
+about one cycle, within the limit of 10 bclk cycles.
+
+5. Capture and transform
+========================
+
+5.1 Capture
+-----------
+
+A capture takes eight consecutive turns, from bunch 0 of one turn, into one
+of the two capture RAMs ``u_cap_ram[0:1]``. Sample t*176+b is stored in
+word t*88 + b/2, bits 15:0 for even b and 31:16 for odd b, as a
+sign-extended 16-bit value of x. The 704 words of a capture are written on
+port A at bclk. Captures alternate between the two RAMs.
+
+A capture starts at the start of a turn when the counter is ALIGNED and
+
+* ``CAPTURE_AUTO`` is 1 and a capture is due. The first is due at the
+  first aligned turn with ``CAPTURE_AUTO`` set, and each later one
+  ``CAPTURE_INTERVAL`` turns after the last that was due, or
+* a synchronized rising edge of ``trig_capture`` arrived since the last
+  start of a turn and no capture is running.
+
+The capture schedule counts turn starts in ALIGNED only. It pauses in
+SEEK and CHECK, is not restarted by a move or REALIGN, and is cleared
+while ``CAPTURE_AUTO`` is 0. The marker check of a sample comes before the
+capture start, so an error on a bunch-0 sample does not abort a capture
+that starts with that sample. An aborted or skipped capture leaves the RAM
+choice unchanged.
+
+A trigger during a capture is ignored and counted in ``TRIGGER_IGNORED``.
+A capture that is due while its RAM is still held by the transform is
+skipped and counted in ``OVERRUNS``. A marker error or a counter move
+during a capture aborts it: the RAM is not passed to the transform and the
+abort is counted in ``CAPTURE_ABORTS``. A capture that completes is handed
+to the transform and counted in ``CAPTURES``.
+
+The reset value of ``CAPTURE_INTERVAL`` follows the lane count: 320, 224,
+160 and 144 turns for 2, 3, 4 and 5 lanes. Software may write larger values.
+
+5.2 Transform
+-------------
+
+The transform reads a handed-over capture on port B at hclk. It runs
+mode-major, in groups of ``NUM_LANES`` mode slots. For each group it reads
+the capture once, one sample per hclk cycle, and lane i accumulates
+
+    Z_t = sum over b of x[t,b] * (C - jS)
+    C = COSINE(phase[23:14]),  S = SINE(phase[23:14])
+
+over each turn t, where COSINE(k) = round(2047 * cos(2 pi k / 1024)). The
+lane's phase is 0 at bunch 0 of every turn and steps by the step of section
+4.5 computed from the slot's mode number μ and ``TUNE`` ν. At the end of
+every turn each lane emits Z_t >> 11 (arithmetic) as a complex envelope of
+two 24-bit values. A group takes 1,408 hclk cycles and a capture
+1,408 * ceil(32 / L) cycles, 11,264 with four lanes, with no gap between
+groups. Slots beyond 31 in the last group are computed and discarded. The
+register ``XFORM_CYCLES`` holds the hclk cycles from the first to the last
+multiply-accumulate of the last capture, inclusive.
+
+Once the last group has been read the RAM is released for the next capture.
+
+6. Fit
+======
+
+6.1 Envelopes
+-------------
+
+The fit receives ``NUM_LANES`` envelopes every 176 hclk cycles (88 qclk
+cycles) through one register stage in qclk. For slot m the eight envelopes
+of a capture are z(0) to z(7).
+
+6.2 Image cancellation
+----------------------
+
+The samples are real, so each envelope also holds the image of the mode at
+the mirrored frequency, which rotates the other way from turn to turn. The
+fit removes it before the RLS:
+
+    zf(t) = z(t) - ((w * z(t-1)) >> 11),   w = COSINE(k) - j SINE(k),  k = (tune * 1024) >> 16
+
+for t = 1 to 7, with an exact product and an arithmetic shift on each
+part. For a mode rotating by e^(j 2 pi ν) per turn the image
+cancels exactly and the ratio of consecutive zf is unchanged.
+
+6.3 RLS update
+--------------
+
+For t = 2 to 7 the fit runs one update with z0 = zf(t-1) and z1 = zf(t):
+
+    P' = P / (ρ + P |z0|^2)
+    k  = P' conj(z0)
+    λ' = λ + k (z1 - λ z0)
+
+ρ is ``FIT_RHO`` as an unsigned fraction of 2^16. Before the update z0 and
+z1 are scaled together by a power of two so that the larger of |Re z0| and
+|Im z0| lies in 2^14 to 2^15, a shift of 14 - floor(log2(max(|Re z0|,
+|Im z0|))), and P is held in that normalized scale. The
+update is skipped and λ and P kept when the unscaled |z0|^2 is below
+``FIT_THRESHOLD`` * 2^16, compared as an exact integer, and a z0 of 0
+always skips. P' is held between ``FIT_P_MIN`` and ``FIT_P_MAX`` before k
+is formed. λ is kept as two 24-bit two's complement values with 22
+fraction bits, each saturated to the range -2 to 2 - 2^-22. The engine's update time T, in qclk cycles, meets
+``NUM_LANES`` * T <= 88, so the fit of a capture ends before the next
+capture's envelopes arrive.
+
+The reference model computes the same update in floating point. The
+fixed-point RTL must agree with it within 2^-8 in each part of λ once
+the valid bit is set.
+
+6.4 Slot reload and publication
+-------------------------------
+
+Each slot stores its mode number with its state. At the first envelope of
+a capture, if the slot's entry of ``MODE_TABLE`` differs from the stored
+number or the slot was never loaded since reset, λ is loaded with 0, P
+with ``FIT_P_INIT`` and the slot's valid bit with 0. The first accepted
+update sets the valid bit.
+
+After the last update of a capture the fit writes every slot's λ and valid
+bit into the result bank that software is not reading, then makes that bank
+current and increments ``RESULT_SEQ``. A result read returns the current
+bank's value. ``RESULT_RE`` and ``RESULT_IM`` of a slot whose valid bit is
+0 read as 0. ``ENVELOPE_RE`` and ``ENVELOPE_IM`` hold each slot's z(7) of
+the last capture, for a mode spectrum.
+
+The fit RAM port is shared between the engine and register reads. The
+engine has priority, and a register read waits for a free cycle, at most
+T qclk cycles.
+
+7. Register ring
+================
+
+7.1 Frames
+----------
+
+The ring carries one 4-bit nibble per rclk cycle on ``ring_din`` with the
+frame marker ``ring_fin``. Each chip forwards the ring one rclk cycle
+later on ``ring_dout`` and ``ring_fout``, with ``rclk_out`` as its clock, so
+the chips of the three planes form a chain. A frame of 42 nibbles
+addresses a chip by a hop count, so the chips need no identity pins. The
+frame format and the status codes are in the interface document.
+
+7.2 Handshake
+-------------
+
+The addressed chip passes a register access from rclk to qclk by a toggle
+handshake. The request toggle and the access fields are registered in rclk
+and held while the toggles differ. The qclk side synchronizes the toggle
+with two registers, performs the access and flips its acknowledge toggle
+with the read data held. The rclk side synchronizes the acknowledge with
+two registers. When the acknowledge has not returned by the read-data field
+of the frame, the access is answered with status ``TIMEOUT``. From then on,
+until the acknowledge toggle equals the request toggle, new core accesses
+are answered with ``BUSY`` and not passed on, and the late reply is
+discarded. A core reset clears the toggles on both sides.
+
+8. Test
+=======
+
+8.1 Scan
+--------
+
+The design has full scan with four chains, ``scan_in[3:0]`` to
+``scan_out[3:0]``. Scan flops are swapped in after the floorplan and the
+chains are stitched by location after a first global placement. In shift
+mode (``test_mode`` = 1, ``scan_en`` = 1) every clock gate is open and the
+ring clock mux selects bclk, so every register shifts on bclk at 25 MHz. A
+chain is ordered by clock domain and never ends on the first stage of a
+synchronizer. In the RTL ``scan_out`` is driven low.
+
+9. Memories
+===========
+
+The design uses exactly the eight macros below. All ``*_DLY`` pins are
+tied to 1, all BIST inputs to 0, and every output is registered at the
+macro's pins before any logic.
+
+=====================  =================================  ===============  ==============  ====================================
+Instance               Macro                              Port A           Port B          Contents
+=====================  =================================  ===============  ==============  ====================================
+``u_offset_ram``       RM_IHPSG13_2P_256x32_c2_bm_bist    bclk, write      bclk, read      offset and enable bits per bunch
+``u_hist_ram[0:2]``    RM_IHPSG13_2P_256x32_c2_bm_bist    bclk, write      bclk, read      last eight x of each bunch
+``u_cap_ram[0:1]``     RM_IHPSG13_2P_1024x32_c2_bm_bist   bclk, write      hclk, read      one capture, two samples a word
+``u_fit_ram[0]``       RM_IHPSG13_1P_64x64_c2_bm_bist     qclk                             slot state λ, P, mode; envelopes
+``u_fit_ram[1]``       RM_IHPSG13_1P_64x64_c2_bm_bist     qclk                             two result banks of 32 slots
+=====================  =================================  ===============  ==============  ====================================
+
+10. Units
+=========
+
+10.1 Unit list
+--------------
+
+The core is divided into the units below, one module per file. Cell
+counts are those of the first synthesis, given in the README.
+
+================  ================  ======================  ==================================================
+Module            Clock             Memories                Function
+================  ================  ======================  ==================================================
+``kcbf_clkgen``   bclk, rclk                                phase counter, clock gates, ring clock mux,
+                                                            ``dac_clk`` path, reset synchronizers
+``kcbf_frontend`` bclk              ``u_offset_ram``        ADC registers, bunch counter, marker check,
+                                                            offset subtraction, table writes and clear
+``kcbf_fir``      bclk              ``u_hist_ram[0:2]``     8-tap filter, history read and write-back, fill
+``kcbf_drive``    bclk                                      excitations, sine tables, DAC word, DAC registers
+``kcbf_capture``  bclk, hclk        ``u_cap_ram[0:1]``      capture sequencer, packing, buffer hand-over
+``kcbf_xform``    hclk, gated                               ``NUM_LANES`` lanes, schedule, envelope hand-over
+``kcbf_lane``     hclk, gated                               twiddle accumulator, complex multiply-accumulate
+``kcbf_fit``      qclk, gated       ``u_fit_ram[0:1]``      image cancellation, RLS, divider, result banks
+``kcbf_regs``     qclk                                      register file, qclk side of the ring handshake
+``kcbf_ring``     rclk                                      framing, hop count, rclk side of the handshake,
+                                                            time-out, ``CORE_RESET``
+================  ================  ======================  ==================================================
+
+Wrappers hold every kit cell: ``kcbf_ram_2p256x32``, ``kcbf_ram_2p1024x32``
+and ``kcbf_ram_1p64x64`` for the macros, ``kcbf_clock_gate`` for
+``sg13g2_slgcp_1``, and ``kcbf_sync`` for two-register synchronizers. The
+package ``kcbf_pkg`` holds ``NUM_LANES`` and the values derived from it.
+
+10.2 Signals between units
+--------------------------
+
+Signals that cross between the bclk, hclk and qclk units are timed
+synchronous paths. A single event crosses as a toggle, flipped once per
+event and compared with a registered copy on the receiving side, because a
+one-cycle bclk pulse can fall between two qclk edges. Levels and counters
+are sampled directly. The table below lists the signals between units by
+their names in ``kcbf_core``.
+
+==========================  =========  ========  =====================================================
+Signal                      From       Width     Meaning
+==========================  =========  ========  =====================================================
+``bclk``                    clkgen     1         bclk after ``u_bclk_gate``
+``hclk``, ``qclk``          clkgen     1         divided clocks
+``rclk_ring``               clkgen     1         ring clock after the test mux
+``phase``                   clkgen     2         phase counter, for hand-overs from bclk
+``rst_bclk_n``              clkgen     1         reset of bclk, hclk and qclk logic
+``rst_rclk_n``              clkgen     1         reset of the ring interface
+``core_reset``              ring       1         ``CORE_RESET`` bit, rclk register
+``cfg_*``                   regs       various   configuration registers, qclk registers
+``tbl_wr_toggle``           regs       1         one table write request
+``tbl_wr_addr``             regs       8         table address
+``tbl_wr_data``             regs       14        table word
+``tbl_busy``                frontend   1         pending write or clear
+``realign_toggle``          regs       1         REALIGN command
+``marker_clear_toggle``     regs       1         clears MARKER_ERR
+``stat_*``, ``cnt_*``       bclk units various   status bits and counters
+``cap_full``                capture    2         RAM k holds a complete capture
+``cap_done_toggle``         xform      2         transform of RAM k ended, RAM released
+``cap_rd_buf``              xform      1         RAM read on port B
+``cap_rd_addr``             xform      10        word address on port B
+``cap_rd_en``               xform      1         port B read enable
+``cap_rd_data``             capture    32        port B data, registered at the pins in hclk
+``env_toggle``              xform      1         new envelopes of one turn
+``env_slot``                xform      5         slot of lane 0
+``env_turn``                xform      3         turn t of the envelopes
+``env_re``, ``env_im``      xform      24 x L    envelopes, held for 176 hclk cycles
+``xform_cycles``            xform      16        XFORM_CYCLES
+``res_rd_toggle``           regs       1         one fit RAM read request
+``res_rd_addr``             regs       7         bits 6:5 register group, bits 4:0 slot
+``res_rd_ack_toggle``       fit        1         read answered
+``res_rd_data``             fit        32        read data, held
+``result_seq``              fit        16        RESULT_SEQ
+``result_valid``            fit        32        RESULT_VALID
+==========================  =========  ========  =====================================================
+
+The ring access crosses from rclk to qclk by the toggle handshake of
+section 7.2, with ``req_toggle``, ``req_write``, ``req_addr`` and
+``req_wdata`` from the ring and ``ack_toggle``, ``ack_status`` and
+``ack_rdata`` from the register file.
