@@ -188,8 +188,10 @@ Note 1: 320, 224, 160 or 144 for 2, 3, 4 or 5 lanes.
 
 The configuration registers are read by the bclk logic at the start of
 every turn, so all bunches of a turn use one set. ``MODE_TABLE``,
-``TUNE`` and the ``FIT_*`` registers are taken at the start of a
-transform, and writes during a transform take effect at the next one.
+``TUNE`` and the ``FIT_*`` registers written while a capture is
+transformed or fitted may be used for part of that capture, and are fully
+used from the next one. Fields read back zero-extended, and a
+``MODE_TABLE`` entry above 175 is stored as written.
 
 4. Shared resources
 ===================

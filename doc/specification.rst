@@ -104,7 +104,8 @@ engine runs on qclk through ``u_fit_gate`` in ``kcbf_fit``, enabled while
 an update or a publication is in progress. Control logic that starts the
 engines stays on the free-running hclk and qclk. The fit RAMs are clocked by
 the free-running qclk, so a ring read of a published result is served while
-the engine is gated off. Both gates are ``sg13g2_slgcp_1`` with ``SCE`` on
+the engine is gated off. A register read waits at most five qclk cycles
+for a free port. Both gates are ``sg13g2_slgcp_1`` with ``SCE`` on
 ``test_mode``.
 
 2.4 Forwarded clocks
@@ -383,7 +384,11 @@ lane's phase is 0 at bunch 0 of every turn and steps by the step of section
 every turn each lane emits Z_t >> 11 (arithmetic) as a complex envelope of
 two 24-bit values. A group takes 1,408 hclk cycles and a capture
 1,408 * ceil(32 / L) cycles, 11,264 with four lanes, with no gap between
-groups. Slots beyond 31 in the last group are computed and discarded. The
+groups. Slots beyond 31 in the last group are computed with mode 0 and
+dropped by the fit. The lane steps of a group are computed during the
+previous group, and those of the first group in a set-up of 24 L + 1
+hclk cycles before the first read. The RAM is released three hclk edges
+after its last read is issued. The
 register ``XFORM_CYCLES`` holds the hclk cycles from the first to the last
 multiply-accumulate of the last capture, inclusive.
 
@@ -406,10 +411,10 @@ The samples are real, so each envelope also holds the image of the mode at
 the mirrored frequency, which rotates the other way from turn to turn. The
 fit removes it before the RLS:
 
-    zf(t) = z(t) - ((w * z(t-1)) >> 11),   w = COSINE(k) - j SINE(k),  k = (tune * 1024) >> 16
+    zf(t) = 2048 z(t) - w z(t-1),   w = COSINE(k) - j SINE(k),  k = (tune * 1024) >> 16
 
-for t = 1 to 7, with an exact product and an arithmetic shift on each
-part. For a mode rotating by e^(j 2 pi ν) per turn the image
+for t = 1 to 7. The products are exact, so zf carries 11 fraction bits
+and no rounding enters before the normalization. For a mode rotating by e^(j 2 pi ν) per turn the image
 cancels exactly and the ratio of consecutive zf is unchanged.
 
 6.3 RLS update
@@ -422,23 +427,37 @@ For t = 2 to 7 the fit runs one update with z0 = zf(t-1) and z1 = zf(t):
     λ' = λ + k (z1 - λ z0)
 
 ρ is ``FIT_RHO`` as an unsigned fraction of 2^16. Before the update z0 and
-z1 are scaled together by a power of two so that the larger of |Re z0| and
-|Im z0| lies in 2^14 to 2^15, a shift of 14 - floor(log2(max(|Re z0|,
-|Im z0|))), and P is held in that normalized scale. The
-update is skipped and λ and P kept when the unscaled |z0|^2 is below
-``FIT_THRESHOLD`` * 2^16, compared as an exact integer, and a z0 of 0
-always skips. P' is held between ``FIT_P_MIN`` and ``FIT_P_MAX`` before k
-is formed. λ is kept as two 24-bit two's complement values with 22
-fraction bits, each saturated to the range -2 to 2 - 2^-22. The engine's update time T, in qclk cycles, meets
-``NUM_LANES`` * T <= 88, so the fit of a capture ends before the next
-capture's envelopes arrive.
+z1 are scaled together by a power of two so that the leading one of the
+larger of |Re z0| and |Im z0| lies at bit 14. The scaled z0 is rounded
+down to 16 bits and z1 is saturated to 18 bits. P is held in this
+normalized scale, in units of 2^-44.
+
+The update is skipped, and λ and P kept, when |z0|^2 in envelope units is
+below ``FIT_THRESHOLD`` * 2^16 or z0 is 0. The RTL compares the scaled z0
+with the threshold, which is exact for small z0 and within 2^-13 of the
+value otherwise. P' is computed as floor(P * 2^24 / D), where D = ρ *
+2^24 + P |z0|^2 2^-20 is truncated to an integer, and is held between
+``FIT_P_MIN`` and ``FIT_P_MAX`` before k is formed. If ``FIT_P_MIN``
+exceeds ``FIT_P_MAX`` the minimum wins. λ is kept as two 24-bit two's
+complement values with 22 fraction bits, each saturated to the range -2
+to 2 - 2^-22.
+
+The engine uses two multipliers on a fixed schedule and a divider of three
+bits a cycle. It starts an update every T = 16 qclk cycles, so a set of L
+envelopes takes 4 + 16 L cycles, 68 for four lanes, within the 88 qclk
+cycles between sets. The fit of a capture therefore ends before the next
+capture's envelopes arrive, and an assertion in the fit checks it.
 
 The reference model computes the same update in floating point. The
-fixed-point RTL must agree with it within 2^-8 in each part of λ once
-the valid bit is set.
+fixed-point RTL must agree with it within 2^-8 in each part of λ once the
+valid bit is set.
 
 6.4 Slot reload and publication
 -------------------------------
+
+``MODE_TABLE``, ``TUNE`` and the ``FIT_*`` registers written while a
+capture is transformed or fitted may be used for part of that capture.
+They are fully used from the next capture.
 
 Each slot stores its mode number with its state. At the first envelope of
 a capture, if the slot's entry of ``MODE_TABLE`` differs from the stored
@@ -451,7 +470,10 @@ bit into the result bank that software is not reading, then makes that bank
 current and increments ``RESULT_SEQ``. A result read returns the current
 bank's value. ``RESULT_RE`` and ``RESULT_IM`` of a slot whose valid bit is
 0 read as 0. ``ENVELOPE_RE`` and ``ENVELOPE_IM`` hold each slot's z(7) of
-the last capture, for a mode spectrum.
+the last capture, for a mode spectrum. While the slot's group is being
+fitted they hold the latest z(t), and they read 0 until the slot is first
+loaded. A ``RESULT`` read is masked with the valid bit as it was when the
+read was issued.
 
 The fit RAM port is shared between the engine and register reads. The
 engine has priority, and a register read waits for a free cycle, at most
@@ -483,6 +505,16 @@ of the frame, the access is answered with status ``TIMEOUT``. From then on,
 until the acknowledge toggle equals the request toggle, new core accesses
 are answered with ``BUSY`` and not passed on, and the late reply is
 discarded. A core reset clears the toggles on both sides.
+
+The chip decides what to do with an access at the rclk edge that takes
+the last WDATA nibble, in this order: BAD_CMD, the ring's own registers
+(another ``0xFFx`` address answers BAD_ADDR), RESET, BUSY, passed on. The
+reply is fixed at the edge that takes the last WAIT nibble. A frame
+answered BUSY stays BUSY even if the open answer arrives during its WAIT
+field. A frame cut short by ``ring_fin`` after its access was passed on
+leaves that access open, and later accesses answer BUSY until its answer
+arrives. ``RING_TIMEOUTS`` and ``CORE_RESET`` are cleared only by
+``rst_n``. ``CORE_RESET`` has no effect while ``test_mode`` is high.
 
 8. Test
 =======

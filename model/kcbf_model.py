@@ -122,7 +122,7 @@ def envelopes(capture, mode, tune):
 
 
 def cancel_image(envelope, tune):
-    """zf(1) to zf(7), exact integers."""
+    """zf(1) to zf(7), exact integers with 11 fraction bits."""
     k = image_index(tune)
     cosine = int(COSINE[k])
     sine = int(SINE[k])
@@ -130,9 +130,9 @@ def cancel_image(envelope, tune):
     for t in range(1, TURNS_PER_CAPTURE):
         re0, im0 = envelope[t - 1]
         re1, im1 = envelope[t]
-        product_re = (cosine * re0 + sine * im0) >> 11
-        product_im = (cosine * im0 - sine * re0) >> 11
-        filtered.append((re1 - product_re, im1 - product_im))
+        product_re = cosine * re0 + sine * im0
+        product_im = cosine * im0 - sine * re0
+        filtered.append((2048 * re1 - product_re, 2048 * im1 - product_im))
     return filtered
 
 
@@ -153,7 +153,8 @@ class SlotState:
 def fit_updates(state, filtered, settings):
     """Six RLS updates of one capture, with a record of each for the checks."""
     rho = settings["rho"]
-    threshold = settings["threshold"] * 65536
+    # zf carries 11 fraction bits, so its square carries 22
+    threshold = settings["threshold"] * 2 ** 38
     p_min = settings["p_min"] * 2.0 ** -44
     p_max = settings["p_max"] * 2.0 ** -44
     records = []
