@@ -215,7 +215,7 @@ status bit ``MARKER_ERR`` is set, ``MARKER_ERRORS`` counts, and a running
 capture is aborted (section 5.1). When a marker is seen at the same nonzero
 count c on two consecutive turns, the counter is moved so that this
 position becomes bunch 0 and the state becomes CHECK. A missing marker
-alone never moves the counter. The marker that moves the counter is not
+alone never moves the counter. The marker that moves the counter is also
 counted as an error. The front end keeps the count of the last wrong
 marker until the next turn, and entering ALIGNED clears it. In CHECK a
 count 0 without a marker is not an error.
@@ -351,9 +351,11 @@ A capture starts at the start of a turn when the counter is ALIGNED and
 * a synchronized rising edge of ``trig_capture`` arrived since the last
   start of a turn and no capture is running.
 
-The capture schedule counts turn starts in ALIGNED only. It pauses in
-SEEK and CHECK, is not restarted by a move or REALIGN, and is cleared
-while ``CAPTURE_AUTO`` is 0. The marker check of a sample comes before the
+The capture schedule counts turn starts in ALIGNED only. It restarts
+when the counter leaves ALIGNED or ``CAPTURE_AUTO`` is 0, so the first
+capture after an alignment is due at the first aligned turn. A trigger
+that meets a turn start outside ALIGNED is dropped and counted in
+``TRIGGER_IGNORED``. The marker check of a sample comes before the
 capture start, so an error on a bunch-0 sample does not abort a capture
 that starts with that sample. An aborted or skipped capture leaves the RAM
 choice unchanged.

@@ -94,6 +94,15 @@ def phase_step(mode, tune):
     return ((mode * 65536 + tune) * STEP_FACTOR) >> 20
 
 
+def lanes_from_package(path):
+    """NUM_LANES as the RTL package sets it."""
+    for line in Path(path).read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if "NUM_LANES" in words and "=" in words:
+            return int(words[words.index("=") + 1])
+    raise SystemExit(f"no NUM_LANES in {path}")
+
+
 def transform_groups(lanes):
     return -(-SLOTS // lanes)
 
@@ -347,6 +356,7 @@ class Chip:
         self.state = SEEK
         self.fill = 0
         self.candidate = None
+        self.due_count = 0
         self.abort_capture("realign")
 
     # -------------------------------------------------------------------------
@@ -468,10 +478,14 @@ class Chip:
         self.abort_capture("marker error")
 
     def move(self):
+        # the marker that moves the counter is itself a mismatch
+        self.marker_err = True
+        self.marker_errors = min(self.marker_errors + 1, 0xFFFF)
         self.count = 0
         self.state = CHECK
         self.candidate = None
         self.fill = 0
+        self.due_count = 0
         self.abort_capture("counter move")
 
     def start_turn(self, first):
@@ -630,9 +644,11 @@ def read_hex(path):
     return np.array(words, dtype=np.int64)
 
 
-def run_case(directory, lanes=4):
+def run_case(directory, lanes=None):
     """Replays one case directory and compares with its expected files."""
     directory = Path(directory)
+    if lanes is None:
+        lanes = lanes_from_package(Path(__file__).resolve().parent.parent / "rtl" / "kcbf_pkg.sv")
     chip = Chip(lanes)
     for address, data in read_pairs(directory / "config.txt"):
         chip.write(address, data)
