@@ -1,0 +1,258 @@
+# ============================================================================
+# macro_rows.tcl  Macro rows, channel blockages, clock gates and trunk
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+
+set halo        [lindex $::env(MACRO_PLACE_HALO) 0]
+set site_width  0.48
+set row_height  3.78
+
+proc name_key {name} {
+  return [string trim [regsub -all {[^A-Za-z0-9]+} $name _] _]
+}
+
+proc find_instance {block token {master_pattern *}} {
+  set pattern "(^|_)[name_key $token](_|$)"
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]]
+        && [regexp $pattern [name_key [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one instance for $token, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc snap {value origin step} {
+  return [expr {$origin + round(($value - $origin) / $step) * $step}]
+}
+
+proc snap_down {value origin step} {
+  return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+# ---------------------------------------------------------------- pin edge
+# Orientation follows from the edge that carries the macro's signal pins.
+proc signal_pin_edge {master} {
+  set total 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$mterm getBBox]
+    set total [expr {$total + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  set middle [expr {$total / $count / [$master getHeight]}]
+  if {$middle < 0.1} {
+    return south
+  } elseif {$middle > 0.9} {
+    return north
+  }
+  error "[$master getName] has its signal pins on neither the top nor the bottom edge"
+}
+
+proc orientation_for {master facing} {
+  if {[signal_pin_edge $master] eq $facing} {
+    return R0
+  }
+  return MX
+}
+
+# ---------------------------------------------------------------- row plan
+set lane_band   $::env(LANE_BAND_HEIGHT)
+set filter_band $::env(FILTER_BAND_HEIGHT)
+
+set macro_rows {
+  {cap_ram[0]    cap_ram[1]}
+  {offset_ram    hist_ram[0]}
+  {hist_ram[1]   hist_ram[2]}
+  {fit_ram[0]    fit_ram[1]}
+}
+set row_facing {north north south south}
+
+set row_insts {}
+set row_heights {}
+foreach tokens $macro_rows {
+  set insts {}
+  set height 0.0
+  foreach token $tokens {
+    set inst [find_instance $block $token RM_IHPSG13_*]
+    lappend insts $inst
+    set height [expr {max($height, double([[$inst getMaster] getHeight]) / $dbu)}]
+  }
+  lappend row_insts $insts
+  lappend row_heights $height
+}
+
+set row_bottoms {}
+lappend row_bottoms $core_y0
+lappend row_bottoms [snap [expr {$core_y0 + [lindex $row_heights 0] + 2 * $halo + $lane_band}] \
+  $core_y0 $row_height]
+lappend row_bottoms [snap [expr {[lindex $row_bottoms 1] + [lindex $row_heights 1] \
+  + 2 * $halo + $filter_band}] $core_y0 $row_height]
+lappend row_bottoms [snap_down [expr {$core_y1 - [lindex $row_heights 3]}] $core_y0 $row_height]
+
+set fit_band [expr {[lindex $row_bottoms 3] - [lindex $row_bottoms 2] - [lindex $row_heights 2] \
+  - 2 * $halo}]
+if {$fit_band < 100} {
+  error "fit band is only $fit_band um high: shorten the lane or filter band"
+}
+puts [format "macro rows: lane band %.1f um, filter band %.1f um, fit band %.1f um" \
+  $lane_band $filter_band $fit_band]
+
+# ---------------------------------------------------------------- macro placement
+# A pair sits centred with its halos touching. Where the side strips would
+# leave less than a halo of room beyond the halos, the pair goes against the
+# core sides instead and the room stays in the middle.
+set macro_boxes {}
+foreach insts $row_insts facing $row_facing bottom $row_bottoms {
+  set widths {}
+  foreach inst $insts {
+    lappend widths [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+  set spare [expr {$core_x1 - $core_x0 - [lindex $widths 0] - [lindex $widths 1]}]
+  if {($spare - 2 * $halo) / 2 >= 2 * $halo} {
+    set west_x [expr {$core_x0 + ($spare - 2 * $halo) / 2}]
+    set east_x [expr {$west_x + [lindex $widths 0] + 2 * $halo}]
+  } else {
+    set west_x $core_x0
+    set east_x [expr {$core_x1 - [lindex $widths 1]}]
+  }
+  set west_x [snap $west_x $core_x0 $site_width]
+  set east_x [snap_down $east_x $core_x0 $site_width]
+
+  foreach inst $insts x [list $west_x $east_x] width $widths {
+    set master [$inst getMaster]
+    set orient [orientation_for $master $facing]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($bottom * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set height [expr {double([$master getHeight]) / $dbu}]
+    lappend macro_boxes [list $x $bottom [expr {$x + $width}] [expr {$bottom + $height}]]
+    puts [format "macro %-45s %-4s at %8.2f %8.2f, pins face %s" \
+      [$inst getName] $orient $x $bottom $facing]
+  }
+}
+
+# ---------------------------------------------------------------- channel blockages
+# Soft blockages keep logic out of the space between and beside the macros
+# of a row, so that it stays free for buffers and the wires between bands.
+proc add_soft_blockage {block dbu x0 y0 x1 y1} {
+  if {$x1 - $x0 < 1.0 || $y1 - $y0 < 1.0} {
+    return
+  }
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] \
+    [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+  $blockage setSoft
+  puts [format "channel blockage %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+}
+
+foreach {west east} $macro_boxes {
+  lassign $west wx0 wy0 wx1 wy1
+  lassign $east ex0 ey0 ex1 ey1
+  set y0 [expr {min($wy0, $ey0)}]
+  set y1 [expr {max($wy1, $ey1)}]
+  add_soft_blockage $block $dbu $core_x0 $y0 [expr {$wx0 - $halo}] $y1
+  add_soft_blockage $block $dbu [expr {$wx1 + $halo}] $y0 [expr {$ex0 - $halo}] $y1
+  add_soft_blockage $block $dbu [expr {$ex1 + $halo}] $y0 $core_x1 $y1
+}
+
+# ---------------------------------------------------------------- clock gates
+# The three matched gates sit side by side at the core centre, held inside
+# the filter band.
+set filter_low  [expr {[lindex $row_bottoms 1] + [lindex $row_heights 1] + $halo}]
+set filter_high [expr {[lindex $row_bottoms 2] - $halo}]
+set centre_x [expr {($core_x0 + $core_x1) / 2}]
+set centre_y [expr {min(max(($core_y0 + $core_y1) / 2, $filter_low + 20), $filter_high - 20)}]
+set centre_y [snap_down $centre_y $core_y0 $row_height]
+
+set gate_row NULL
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == round($centre_y * $dbu)} {
+    set gate_row $row
+  }
+}
+if {$gate_row eq "NULL"} {
+  error "no placement row at the core centre"
+}
+
+set gates {}
+set gates_width 0.0
+foreach token {u_bclk_gate u_hclk_gate u_qclk_gate} {
+  set inst [find_instance $block $token sg13g2_*gcp*]
+  lappend gates $inst
+  set gates_width [expr {$gates_width + double([[$inst getMaster] getWidth]) / $dbu}]
+}
+
+set x [snap [expr {$centre_x - $gates_width / 2}] $core_x0 $site_width]
+foreach inst $gates {
+  $inst setOrient [$gate_row getOrient]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($centre_y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "clock gate %-40s at %8.2f %8.2f" [$inst getName] $x $centre_y]
+  set x [expr {$x + double([[$inst getMaster] getWidth]) / $dbu}]
+}
+
+# ---------------------------------------------------------------- clock trunk
+# Trunk buffers are not inserted yet. Their sites are held by hard blockages
+# that the clock step removes. The trunk climbs along the core edge beside
+# the bclk pad, clear of the macro rows, and runs across the filter band to
+# the gates.
+set bclk_pad NULL
+foreach iterm [[[$block findBTerm bclk] getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] isPad]} {
+    set bclk_pad [$iterm getInst]
+  }
+}
+set pad_box [[$bclk_pad findITerm p2c] getBBox]
+set pad_x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2.0 / $dbu}]
+set pad_y [expr {([$pad_box yMin] + [$pad_box yMax]) / 2.0 / $dbu}]
+if {$pad_x < $core_x0} {
+  set edge_x [expr {$core_x0 + 10}]
+} elseif {$pad_x > $core_x1} {
+  set edge_x [expr {$core_x1 - 10}]
+} else {
+  error "the bclk pad is on neither the west nor the east side"
+}
+
+set gates_x $centre_x
+set gates_y [expr {$centre_y + $row_height / 2}]
+set climb [expr {$gates_y - $pad_y}]
+set run   [expr {$gates_x - $edge_x}]
+set trunk_length [expr {abs($edge_x - $pad_x) + abs($climb) + abs($run)}]
+set segments [expr {int(ceil($trunk_length / $::env(CLOCK_TRUNK_SPACING)))}]
+
+set trunk_points {}
+for {set k 1} {$k < $segments} {incr k} {
+  set distance [expr {$trunk_length * $k / $segments - abs($edge_x - $pad_x)}]
+  if {$distance <= abs($climb)} {
+    set y [expr {$pad_y + ($climb >= 0 ? $distance : -$distance)}]
+    lappend trunk_points [list $edge_x $y]
+  } else {
+    set along [expr {$distance - abs($climb)}]
+    lappend trunk_points [list [expr {$edge_x + ($run >= 0 ? $along : -$along)}] $gates_y]
+  }
+}
+lappend trunk_points [list $gates_x [expr {$centre_y + 1.5 * $row_height}]]
+
+foreach point $trunk_points {
+  lassign $point px py
+  set x0 [snap_down [expr {$px - 8}] $core_x0 $site_width]
+  set y0 [snap_down [expr {$py - $row_height / 2}] $core_y0 $row_height]
+  odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round(($x0 + 16.32) * $dbu)}] [expr {round(($y0 + 2 * $row_height) * $dbu)}]
+  puts [format "clock trunk site at %8.2f %8.2f" $x0 $y0]
+}
