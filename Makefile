@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 CONFIG  ?= signoff/kcbf.toml
 BUILD   ?= build
 
-.PHONY: all cases model-check ci signoff-function signoff-early clean
+.PHONY: all cases model-check ci signoff-function signoff-early signoff-early-synth clean
 
 all: place
 
@@ -29,6 +29,9 @@ model-check:
 signoff-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
 
+signoff-early-synth: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(CONFIG) -D stage=synth --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth
+
 signoff-early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
@@ -38,6 +41,7 @@ signoff-early: $(PLACED_DEF)
 # and scan, equivalence with the RTL and the early sign-off.
 ci: signoff-function
 	$(MAKE) synth
+	$(MAKE) signoff-early-synth
 	$(MAKE) place
 	$(MAKE) check-flow
 	$(MAKE) check-placement

@@ -37,12 +37,12 @@ export DONT_BUFFER_PORTS = 1
 # Floorplan
 # ============================================================================
 
-# The core holds 0.663 mm2 of cells (scan flops counted) and 1.014 mm2 of
-# macros at 56 %, so it is 1731 um square. Seal offset, bond pad, pad cell
-# and core ring take 355 um on each side, which makes the die 2441 um. The
+# The core holds 0.619 mm2 of cells (scan flops counted) and 1.014 mm2 of
+# macros at 56 %, so it is 1708 um square. Seal offset, bond pad, pad cell
+# and core ring take 355 um on each side, which makes the die 2419 um. The
 # core edges sit on the 0.48 um site and 3.78 um row grid.
-export DIE_AREA  = 0 0 2441 2441
-export CORE_AREA = 355.20 355.32 2086.08 2086.56
+export DIE_AREA  = 0 0 2419.20 2419.20
+export CORE_AREA = 355.20 355.32 2063.04 2063.88
 
 export FOOTPRINT_TCL = $(LAYOUT_FLOW_DIR)/pad_ring.tcl
 export MAKE_TRACKS   = $(LAYOUT_FLOW_DIR)/tracks.tcl
@@ -63,9 +63,9 @@ export MACRO_PLACEMENT_TCL = $(LAYOUT_FLOW_DIR)/macro_rows.tcl
 export MACRO_PLACE_HALO    = 40 40
 
 # Band heights follow the cell area of their units: transform and capture
-# 0.201 mm2, front end, filter and drive 0.224 mm2. The fit band takes the
-# remaining 271 um for fit, registers and ring (0.237 mm2).
-export LANE_BAND_HEIGHT    = 233
+# 0.13 mm2, front end, filter and drive 0.21 mm2. The fit band takes the
+# remaining 300 um for fit, registers and ring (0.25 mm2).
+export LANE_BAND_HEIGHT    = 180
 export FILTER_BAND_HEIGHT  = 260
 
 # Clock trunk buffers from the bclk pad to the gates, at most this far apart

@@ -15,6 +15,7 @@ foreach lef [glob $sram_lef/*.lef] {
 read_def $::env(PICTURE_DEF)
 
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 1600.0}]
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / double($width)}]
 # Signal nets are left out, since at placement they are fly lines only.
 save_image -resolution $resolution -display_option {Nets/Signal false} $::env(PICTURE_FILE)

@@ -3,8 +3,14 @@
 # ============================================================================
 
 include  = "signoff/kcbf.limits.toml"
+name     = "kcbf-$stage"
 design   = "design.json"
 patience = 3
+
+# The stage that a run judges: "layout" for the chip, "synth" for an early
+# run on the synthesized netlist, whose scan chains are not yet stitched.
+[vars]
+stage = "layout"
 
 [files]
 synth = "build/synth/kcbf_chip.v"
