@@ -632,3 +632,95 @@ The ring access crosses from rclk to qclk by the toggle handshake of
 section 7.2, with ``req_toggle``, ``req_write``, ``req_addr`` and
 ``req_wdata`` from the ring and ``ack_toggle``, ``ack_status`` and
 ``ack_rdata`` from the register file.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The die is square, with the kit's pad ring, 70 um bond pads and a seal
+ring. From the die edge to the core the pad ring takes 355 um on each
+side: the seal ring offset, the bond pad, the 180 um pad cell and the core
+supply ring. The core is sized from the synthesized two-lane netlist, whose
+cells with scan flops take 0.619 mm2, and the eight macros, which take
+1.014 mm2, at the starting utilization of 56 %. That gives a core of
+1708 um square and a die of 2419 um square. The east edge holds the
+longest pad row, 21 pads of 80 um in 1680 um.
+
+11.2 Macro rows
+---------------
+
+The macros stand in rows across the core, with their pin edges facing the
+logic that uses them. The kit's macros have their pins on the lower edge,
+so a macro whose pins face north is mirrored about the x axis. The rows are
+listed from south to north below.
+
+====  ================================================  ===========  ========
+Row   Contents                                          Pins face    Height
+====  ================================================  ===========  ========
+1     ``u_cap_ram[0]``, ``u_cap_ram[1]``                north        385 um
+2     lane band: transform, lanes, capture              \-           180 um
+3     ``u_offset_ram``, ``u_hist_ram[0]``               north        137 um
+4     filter band: front end west, filter, drive east   \-           260 um
+5     ``u_hist_ram[1]``, ``u_hist_ram[2]``              south        137 um
+6     fit band: fit, register file, ring interface      \-           300 um
+7     ``u_fit_ram[0]``, ``u_fit_ram[1]``                south        64 um
+====  ================================================  ===========  ========
+
+The filter band is enclosed by the pin edges of all four 256x32 macros.
+Every macro keeps a 40 um halo without rows, and the channels between
+macros and beside the rows carry soft placement blockages, so that global
+placement leaves them to the routing. The three clock gates of
+``kcbf_clkgen`` stand together in the filter band near the core centre.
+
+11.3 Pad order
+--------------
+
+The pads are placed in the order below, west and east from south to
+north, north and south from west to east. VDD and VSS are core supply
+pads, IOVDD and IOVSS the I/O supply pads.
+
+=====  ==========================================================================
+Edge   Pads
+=====  ==========================================================================
+West   adc_data[0:5] IOVDD IOVSS VSS bclk VDD adc_rev adc_data[6:11]
+East   dac_data[0:2] IOVDD IOVSS dac_data[3:6] VSS dac_clk VDD dac_data[7:10]
+       IOVSS IOVDD dac_data[11:13]
+North  trig_capture trig_excite IOVDD ring_din[0:3] ring_fin VSS rclk VDD
+       rclk_out ring_fout ring_dout[0:3] IOVSS
+South  rst_n test_mode scan_en IOVDD scan_in[0:3] VSS VDD scan_out[0:3] IOVSS
+=====  ==========================================================================
+
+The bclk pad sits near the middle of the west edge, one place north of
+centre, so that the clock trunk enters the filter band.
+
+12. Power grid and clock tree
+=============================
+
+12.1 Power grid
+---------------
+
+The core supply ring is 10 um wide on TopMetal1 and TopMetal2 with 5 um
+between VDD and VSS, and joins the core supply pads. A mesh of 8 um stripes
+at a 100 um pitch runs vertically on TopMetal1 and horizontally on
+TopMetal2, and standard-cell rails on Metal1 join TopMetal1. The SRAM
+supplies are upright Metal4 pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), so 2 um
+Metal5 straps at a 20 um pitch cross every macro and join TopMetal1.
+Signals route on Metal2 to Metal5. TopMetal2 lines wider than 5 um keep
+5 um to a neighbour that runs beside them for over 50 um, the ring pair
+included. The static IR drop limit is 3 % of the supply on each rail.
+
+12.2 Clock tree
+---------------
+
+bclk enters at the west pad and runs through a trunk of strong buffers,
+400 to 500 um apart, to the three matched clock gates in the filter band.
+The insertion budget at the slow corner is about 0.2 ns of pad, 0.6 ns of
+trunk, 0.3 ns of gate and 1.5 to 2 ns of tree below each gate, within the
+3.5 ns from the bclk pad to every sink. Below each gate the tree has a
+fanout of at most 8. Skew is held to 0.6 ns within each domain and 0.8 ns
+across every crossing among bclk, hclk and qclk. The SRAM clock pins are
+sinks of the tree of their port's clock. Until the tree is built, the
+layout constraints give the clocks this planned insertion delay, and
+9.7 ns to the ``dac_clk`` pin.
