@@ -18,7 +18,7 @@ argument.
 =====  ===============================================  ========  ===============================================  ================================
 No.    Failing case                                     Severity  Fix                                              Covered by
 =====  ===============================================  ========  ===============================================  ================================
-R1     A table write meets the front end's read of the  high      Write on port A in the cycle after port B read   ``r1_table``, RAM wrapper
+R1     A table write meets the front end's read of the  high      Write on port A in the cycle after port B read   ``shared``, RAM wrapper
        same word once in 176 writes, and the macro                that word, wrapper assertion on equal            assertion in every run
        has no conflict handling.                                  addresses.
 R2     After reset the high taps read history never     high      DAC held at 0 and no history or capture until    ``resets``, four-state check
@@ -42,7 +42,7 @@ R9     The latency figure counted RTL edges while the   medium    DAC register a
        pins add about one cycle.                                  by the latency script.                           script at the pins
 R10    The chained ring had no clock output for the     high      ``rclk_out`` forwarded on its own pad, outputs   ``ring``, sign-off timing of
        next chip.                                                 timed against it.                                the ring ports
-R11    Fit RAMs on gated qclk cannot answer ring reads  medium    Fit RAMs on the free-running qclk, engine has    ``fit_reads``
+R11    Fit RAMs on gated qclk cannot answer ring reads  medium    Fit RAMs on the free-running qclk, engine has    ``shared``
        between captures.                                          priority.
 R12    Insertion delay about 4.0 ns with the gates at   medium    bclk pad in the middle of the west edge, a       insertion-delay script on every
        the west end.                                              trunk to the gates at the core centre.           tree

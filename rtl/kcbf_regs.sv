@@ -115,6 +115,18 @@ module kcbf_regs (
   assign sel_table  = (req_addr[11:8] == 4'h1);
   assign sel_result = (req_addr[11:7] == 5'b0010_0);
 
+  // ---------------------------------------------------------------- table registers
+  logic [15:0] fir_coef   [8];
+  logic [7:0]  mode_table [kcbf_pkg::NUM_SLOTS];
+
+  for (genvar k = 0; k < 8; k++) begin : g_fir_coef
+    assign cfg_fir_coef[16*k +: 16] = fir_coef[k];
+  end
+
+  for (genvar slot = 0; slot < kcbf_pkg::NUM_SLOTS; slot++) begin : g_mode_table
+    assign cfg_mode_table[8*slot +: 8] = mode_table[slot];
+  end
+
   always_comb begin
     address_valid = 1'b1;
     read_value    = 32'h0;
@@ -133,7 +145,7 @@ module kcbf_regs (
       12'h00B:          read_value = {16'h0, result_seq};
       12'h00C:          read_value = result_valid;
       12'h00D:          read_value = {30'h0, stat_marker_phase};
-      12'b0000_0001_0???: read_value = {16'h0, cfg_fir_coef[16*req_addr[2:0] +: 16]};
+      12'b0000_0001_0???: read_value = {16'h0, fir_coef[req_addr[2:0]]};
       12'h018:          read_value = {8'h0, cfg_exc_freq0};
       12'h019:          read_value = {20'h0, cfg_exc_amp0};
       12'h01A:          read_value = {8'h0, cfg_exc_freq1};
@@ -146,7 +158,7 @@ module kcbf_regs (
       12'h021:          read_value = {16'h0, cfg_fit_p_min};
       12'h022:          read_value = {16'h0, cfg_fit_p_max};
       12'h023:          read_value = {16'h0, cfg_fit_p_init};
-      12'b0000_010?_????: read_value = {24'h0, cfg_mode_table[8*req_addr[4:0] +: 8]};
+      12'b0000_010?_????: read_value = {24'h0, mode_table[req_addr[4:0]]};
       12'b0001_????_????: read_value = 32'h0;
       12'b0010_0???_????: read_value = 32'h0;
       default:          address_valid = 1'b0;
@@ -159,7 +171,7 @@ module kcbf_regs (
       cfg_fb_on            <= 1'b0;
       cfg_exc_on           <= 2'b00;
       cfg_capture_auto     <= 1'b0;
-      cfg_fir_coef         <= '0;
+      fir_coef             <= '{default: '0};
       cfg_exc_freq0        <= 24'h0;
       cfg_exc_amp0         <= 12'h0;
       cfg_exc_freq1        <= 24'h0;
@@ -173,7 +185,7 @@ module kcbf_regs (
       cfg_fit_p_max        <= FIT_P_MAX_RESET;
       cfg_fit_p_init       <= FIT_P_INIT_RESET;
       for (int slot = 0; slot < kcbf_pkg::NUM_SLOTS; slot++) begin
-        cfg_mode_table[8*slot +: 8] <= 8'(slot);
+        mode_table[slot] <= 8'(slot);
       end
     end else if (write_strobe) begin
       casez (req_addr)
@@ -182,7 +194,7 @@ module kcbf_regs (
           cfg_exc_on       <= req_wdata[2:1];
           cfg_capture_auto <= req_wdata[3];
         end
-        12'b0000_0001_0???: cfg_fir_coef[16*req_addr[2:0] +: 16] <= req_wdata[15:0];
+        12'b0000_0001_0???: fir_coef[req_addr[2:0]] <= req_wdata[15:0];
         12'h018:          cfg_exc_freq0        <= req_wdata[23:0];
         12'h019:          cfg_exc_amp0         <= req_wdata[11:0];
         12'h01A:          cfg_exc_freq1        <= req_wdata[23:0];
@@ -195,7 +207,7 @@ module kcbf_regs (
         12'h021:          cfg_fit_p_min        <= req_wdata[15:0];
         12'h022:          cfg_fit_p_max        <= req_wdata[15:0];
         12'h023:          cfg_fit_p_init       <= req_wdata[15:0];
-        12'b0000_010?_????: cfg_mode_table[8*req_addr[4:0] +: 8] <= req_wdata[7:0];
+        12'b0000_010?_????: mode_table[req_addr[4:0]] <= req_wdata[7:0];
         default: ;
       endcase
     end
