@@ -55,18 +55,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=clocks",
-      "+test=resets",
-      "+test=ring",
-      "+test=errors",
-      "+test=shared",
-      "+test=markers",
-      "+test=rails",
-      "+test=silent_then_growing",
-      "+test=tune_leak",
-      "+test=image",
-      "+test=excite"
+      "+test=workload +verilator+quiet",
+      "+test=clocks +verilator+quiet",
+      "+test=resets +seed=1 +verilator+quiet",
+      "+test=ring +verilator+quiet",
+      "+test=errors +verilator+quiet",
+      "+test=shared +verilator+quiet",
+      "+test=markers +verilator+quiet",
+      "+test=rails +verilator+quiet",
+      "+test=silent_then_growing +verilator+quiet",
+      "+test=tune_leak +verilator+quiet",
+      "+test=image +verilator+quiet",
+      "+test=excite +verilator+quiet"
     ],
     "timescale": "1ns/1ps"
   },

@@ -18,6 +18,7 @@ module kcbf_tb;
   string test_list   = "";
   real   watchdog_us = 0.0;
   bit    trace_ring  = 0;
+  bit    trace_dac   = 0;
 
   // Read before any clock starts, since bclk_period sets the first edge.
   initial begin
@@ -26,6 +27,7 @@ module kcbf_tb;
     if (!$value$plusargs("test=%s", test_list)) test_list = "";
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 0.0;
     trace_ring = $test$plusargs("trace_ring");
+    trace_dac  = $test$plusargs("trace_dac");
     void'($urandom(seed));
   end
 
@@ -72,7 +74,7 @@ module kcbf_tb;
   logic        adc_rev      = 1'b0;
   logic        trig_capture = 1'b0;
   logic        trig_excite  = 1'b0;
-  logic        rst_n        = 1'b1;
+  logic        rst_n        = 1'b0;
   logic        test_mode    = 1'b0;
   logic        scan_en      = 1'b0;
   logic [3:0]  scan_in      = '0;
@@ -509,6 +511,7 @@ module kcbf_tb;
     slot = int'(n % 1024);
     seen = dac_data;
     dac_edges++;
+    if (trace_dac) $display("DAC  %0d  %h", n, seen);
 
     if (probe_armed && probe_seen < 0.0 && $realtime > probe_launch && seen != 0)
       probe_seen = $realtime;
@@ -1606,8 +1609,8 @@ module kcbf_tb;
     end
   endtask
 
-  // Core reset of `length` rclk cycles (13 at least) made by two cut frames, then a read of
-  // the core whose WDATA arrives `gap` cycles after the clear.
+  // Core reset of `length` rclk cycles (13 at least) made by two cut frames,
+  // then a read of the core whose WDATA arrives `gap` cycles after the clear.
   task automatic core_reset_short(input int length, input int gap, output logic [3:0] status);
     logic [167:0] frames [$];
     int           lengths [$];
@@ -2036,15 +2039,16 @@ module kcbf_tb;
   // Test: shared resources
   // ==========================================================================
 
-  // Checks the DAC words of bunch b around one table write: the old word up
-  // to some turn and the new word from the next turn on. Samples launched
-  // before the write reached the chip cannot use the new word, and two turns
-  // after the write was answered every sample must.
   // turn of the first new word after a write, by the distance in cycles from
   // the write being taken to the next sample of its bunch
   int switch_turn [BUNCHES];
 
-  task automatic check_table_switch(input int b, input longint issued, input longint taken, input longint latest);
+  // Checks the DAC words of bunch b around one table write: the old word up
+  // to some turn and the new word from the next turn on. Samples launched
+  // before the write reached the chip cannot use the new word, and two turns
+  // after the write was answered every sample must.
+  task automatic check_table_switch(input int b, input longint issued, input longint taken, input longint latest,
+                                    input bit record = 1);
     longint first_new = -1;
     int     olds      = 0;
     int     news      = 0;
@@ -2074,10 +2078,11 @@ module kcbf_tb;
     else begin
       int distance = int'((first_new - taken) % BUNCHES);
       int turn     = int'((first_new - taken) / BUNCHES);
-      if (switch_turn[distance] >= 0 && switch_turn[distance] != turn)
+      if (!record) ;
+      else if (switch_turn[distance] >= 0 && switch_turn[distance] != turn)
         fail($sformatf("bunch %0d switched %0d turns after the write, an earlier write at the same distance after %0d",
                        b, turn, switch_turn[distance]));
-      switch_turn[distance] = turn;
+      if (record) switch_turn[distance] = turn;
     end
     model_table[b]   = table_new[b];
     table_pending[b] = 0;
@@ -2117,6 +2122,55 @@ module kcbf_tb;
     answered = cycle - longint'((FRAME_NIBBLES - POS_RDATA + ring_depth) * rclk_period / bclk_period);
     fork
       check_table_switch(b, issued, taken, answered + 2 * BUNCHES + 16);
+    join_none
+  endtask
+
+  // A table write cut short after its WDATA, so that the next frame reaches
+  // the chip while the write still waits for the read of its word, 175
+  // cycles after it was taken. The next frame reads STATUS or writes a
+  // second table word 60 cycles on, which must wait for the slot. An
+  // address above 175 is written at once.
+  task automatic table_write_cut(input bit above, input bit second, output logic [31:0] status_word);
+    logic [167:0] frames [$];
+    int           lengths [$];
+    logic [3:0]   status;
+    longint       taken;
+    longint       issued;
+    real          taken_time;
+    int           b;
+    int           b2;
+    logic [13:0]  word  = {2'b11, 12'h0C8};
+    logic [13:0]  word2 = {2'b11, 12'hF38};
+
+    ring_lock();
+    @(posedge rclk);
+    #(6.0);
+    taken_time = edge_time(redge) + (15 + (chain_mode ? 1 : 0)) * rclk_period;
+    taken      = cycle + longint'((taken_time - cycle_time) / bclk_period);
+    b          = (bunch_of(taken) + 175) % BUNCHES;
+    b2         = (bunch_of(taken) + 130 + 60) % BUNCHES;
+    issued     = cycle;
+    if (above) begin
+      frames.push_back(frame_build(dut_hop(), CMD_WRITE, ADDR_OFFSET_TABLE + 12'd200, {18'h0, word}));
+    end else begin
+      table_new[b]     = word;
+      table_pending[b] = 1;
+      frames.push_back(frame_build(dut_hop(), CMD_WRITE, ADDR_OFFSET_TABLE + 12'(b), {18'h0, word}));
+    end
+    if (second) begin
+      table_new[b2]     = word2;
+      table_pending[b2] = 1;
+      frames.push_back(frame_build(dut_hop(), CMD_WRITE, ADDR_OFFSET_TABLE + 12'(b2), {18'h0, word2}));
+    end else begin
+      frames.push_back(frame_build(dut_hop(), CMD_READ, ADDR_STATUS, 32'h0));
+    end
+    lengths = '{POS_WAIT, FRAME_NIBBLES};
+    ring_exchange(frames, lengths, -1, -1, 0, 1, status, status_word);
+    ring_unlock();
+    check(status == ST_OK, $sformatf("frame after a cut table write answered %s", status_name(status)));
+    fork
+      if (!above) check_table_switch(b, issued, taken, cycle + 2 * BUNCHES + 16);
+      if (second) check_table_switch(b2, issued, taken, cycle + 2 * BUNCHES + 16, 0);
     join_none
   endtask
 
@@ -2192,6 +2246,15 @@ module kcbf_tb;
       if (k % 16 == 5) word[12] = 1'b0;
       table_write_at((offset + BUNCHES) % BUNCHES, word);
     end
+    // TABLE_BUSY while a write waits, a second write behind it, and a write
+    // above 175 that never waits
+    table_write_cut(0, 0, data);
+    check(data == (STATUS_ALIGNED | STATUS_TABLE_BUSY), $sformatf("STATUS %h while a table write waits", data));
+    wait_turns(3);
+    table_write_cut(1, 0, data);
+    check(data == STATUS_ALIGNED, $sformatf("STATUS %h after a table write above 175", data));
+    wait_turns(3);
+    table_write_cut(0, 1, data);
     wait_turns(4);
 
     // The write waits for the next read of its word and is used from the
@@ -2378,9 +2441,15 @@ module kcbf_tb;
         watchdog_us = 50.0;
         foreach (names[i]) watchdog_us += test_budget_us(names[i]);
       end
-      // Both clocks run with rst_n high first, so that the first reset
-      // reaches every register as an edge of the synchronized resets.
-      #(300.0);
+      // The chip is reset twice at power-up. Registers on hclk and qclk see
+      // no clock edge during a reset, and a two-state simulator clears them
+      // only on an edge of the synchronized reset, which the second gives.
+      rst_n = 1'b0;
+      #(1000.0);
+      @(posedge bclk);
+      #(bclk_period * 0.2);
+      rst_n = 1'b1;
+      wait_cycles(8);
       chip_reset();
       foreach (names[i]) run_test(names[i]);
       finish_bench();
