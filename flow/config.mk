@@ -90,12 +90,55 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS                   = 4
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# The trunk is placed by hand on the sites that the floorplan holds. The
+# tree below each gate keeps to the cells' fanout limit of 8.
+export CLOCK_TRUNK_CELL  = sg13g2_buf_16
+export CLOCK_BRANCH_CELL = sg13g2_buf_8
+export PRE_CTS_TCL       = $(LAYOUT_FLOW_DIR)/clock_trunk.tcl
+
+export CTS_CLUSTER_SIZE  = 8
+export CTS_BUF_DISTANCE  = 200
+export CTS_MAX_SKEW      = 0.3
+
+# Delay cells that bring the trees of the three gates level, largest first
+export CLOCK_DELAY_CELLS     = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 \
+                               sg13g2_dlygate4sd1_1 sg13g2_buf_2
+export CLOCK_LEVEL_TOLERANCE = 0.08
+
+# Repair runs in the hook, once the constraints have dropped the planned
+# insertion delay. The flow forgets SDC_FILE by then, so it is passed on
+# under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(LAYOUT_FLOW_DIR)/clock_repair.tcl
+export TREE_SDC_FILE          = $(SDC_FILE)
+
+# Hold into the SRAM inputs needs margin at the fast corner.
+export HOLD_SLACK_MARGIN = 0.1
+
+# ============================================================================
 # Routing
 # ============================================================================
 
 export MIN_ROUTING_LAYER        = Metal2
 export MAX_ROUTING_LAYER        = Metal5
 export ROUTING_LAYER_ADJUSTMENT = 0.30
+
+# Every wire between the bands runs upright through the 80 um channels
+# between the macros or the side strips, and with 0.30 on every layer the
+# global route overflowed there on Metal2 and Metal4. Metal4 carries no cell
+# pins and passes over the macros between their supply pins, so it keeps a
+# smaller reserve in global routing. The other layers at 0.28 leave the
+# timing-driven route without overflow.
+export ROUTING_LAYER_ADJUSTMENTS = Metal2 0.28 Metal3 0.28 Metal4 0.15 Metal5 0.28
+export PRE_GLOBAL_ROUTE_TCL      = $(LAYOUT_FLOW_DIR)/route_capacity.tcl
+
+# Antennas are repaired once, after global routing, with a margin.
+export SKIP_ANTENNA_REPAIR    = 1
+export POST_GLOBAL_ROUTE_TCL  = $(LAYOUT_FLOW_DIR)/route_antennas.tcl
+export ANTENNA_RATIO_MARGIN   = 30
 
 # Decap cells break Metal1 spacing next to some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
