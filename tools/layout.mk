@@ -1,5 +1,5 @@
 # ============================================================================
-# layout.mk  Floorplan and placement with laypnr on the ORFS flow
+# layout.mk  Layout stages with laypnr on the ORFS flow
 # ============================================================================
 
 BUILD  ?= build
@@ -9,9 +9,10 @@ LAYOUT_DIR     ?= $(BUILD)/layout
 LAYOUT_CONFIG  ?= flow/config.mk
 LAYOUT_NETLIST ?= $(BUILD)/synth/kcbf_chip.v
 LAYOUT_SDC     ?= constraints/kcbf_flow.sdc
-NUM_CORES      ?= 4
+NUM_CORES      ?= 8
 
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/kcbf/base
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/kcbf/base
 LAYOUT_DEFS    := $(LAYOUT_DIR)/def
 PLACED_DEF     ?= $(LAYOUT_DIR)/kcbf_placed.def
 LAYOUT_MAKE    := $(MAKE) -f $(firstword $(MAKEFILE_LIST))
@@ -43,8 +44,9 @@ define write-stage-defs
 	done
 endef
 
-.PHONY: floorplan place placed-def layout-picture layout-times layout-timing \
-        redo-floorplan redo-place check-placement check-placement-damaged
+.PHONY: floorplan place cts global-route route finish placed-def layout-picture \
+        routed-picture layout-times layout-timing redo-floorplan redo-place \
+        check-placement check-placement-damaged
 
 # ---------------------------------------------------------------- netlist
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST)
@@ -70,6 +72,79 @@ placed-def: $(PLACED_DEF)
 $(PLACED_DEF):
 	$(LAYOUT_MAKE) place
 
+# The flow does not track its hooks and settings, so a stage result older
+# than any of its inputs is removed first and the stage runs again.
+CTS_INPUTS   = $(LAYOUT_CONFIG) $(LAYOUT_SDC) flow/clock_trunk.tcl flow/clock_repair.tcl
+GRT_INPUTS   = $(LAYOUT_CONFIG) flow/route_capacity.tcl flow/route_antennas.tcl
+ROUTE_INPUTS = $(LAYOUT_CONFIG)
+
+define drop-stale
+	for result in $(1); do \
+	  file=$(LAYOUT_RESULTS)/$$result; \
+	  if [ -f $$file ] && [ -n "$$(find $(2) -newer $$file)" ]; then \
+	    rm -f $$file; \
+	  fi; \
+	done
+endef
+
+# The tree starts from the repaired placement, which the flow would
+# otherwise skip for the placement before repair.
+cts: place
+	cmp -s $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb $(LAYOUT_RESULTS)/3_place.odb || \
+	  cp $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb $(LAYOUT_RESULTS)/3_place.odb
+	$(call drop-stale,4_1_cts.odb,$(CTS_INPUTS))
+	$(ORFS) cts
+	$(call write-stage-defs,4_cts)
+	$(LAYOUT_MAKE) $(call timing-reports,cts)
+
+# The router writes a congestion report only where it finds congestion, so
+# old reports go first.
+global-route: cts
+	$(call drop-stale,5_1_grt.odb,$(GRT_INPUTS))
+	[ -f $(LAYOUT_RESULTS)/5_1_grt.odb ] || rm -f $(LAYOUT_REPORTS)/congestion*.rpt
+	$(ORFS) grt
+	$(call write-stage-defs,5_1_grt)
+	$(LAYOUT_MAKE) $(call timing-reports,grt)
+
+route: global-route
+	$(call drop-stale,5_2_route.odb 5_3_fillcell.odb,$(ROUTE_INPUTS))
+	$(ORFS) route
+	$(call write-stage-defs,5_2_route 5_route)
+	$(LAYOUT_MAKE) $(call timing-reports,route)
+
+# ---------------------------------------------------------------- finish
+KIT_KLAYOUT   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS   = $(KIT_KLAYOUT)/tech/scripts
+KLAYOUT_KIT   = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+SEAL_GDS_FILE = $(LAYOUT_DIR)/sealring.gds
+FINAL_DEF     = $(LAYOUT_DIR)/final.def
+FINAL_GDS     = $(LAYOUT_DIR)/final.gds
+
+# The seal ring spans the die, whose size is read from the floorplan.
+$(SEAL_GDS_FILE): $(LAYOUT_DEFS)/2_floorplan.def
+	size=$$(awk '/^DIEAREA/ {print $$7 / 1000.0, $$8 / 1000.0; exit}' $<) && \
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${size% *} -rd height=$${size#* } \
+	  -rd output=$@ > $(LAYOUT_DIR)/sealring.log 2>&1
+
+finish: route $(SEAL_GDS_FILE)
+	$(call drop-stale,6_1_fill.odb 6_final.odb,$(ROUTE_INPUTS))
+	$(ORFS) SEAL_GDS=$(abspath $(SEAL_GDS_FILE)) finish
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DEFS)/6_final.def
+	$(LAYOUT_MAKE) $(FINAL_GDS)
+
+# Metal fill comes from the kit's script. Its Activ and GatPoly step runs for
+# half an hour here and fills over the cells, so that step is left out and
+# device_fill.py fills those layers off the cells.
+METAL_FILL_GDS = $(LAYOUT_DIR)/metal_fill.gds
+
+$(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/device_fill.py
+	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(METAL_FILL_GDS) \
+	  $< > $(LAYOUT_DIR)/metal_fill.log 2>&1
+	klayout -zz -r flow/device_fill.py -rd input_gds=$(METAL_FILL_GDS) -rd output_gds=$@ \
+	  > $(LAYOUT_DIR)/device_fill.log 2>&1
+	tail -3 $(LAYOUT_DIR)/device_fill.log
+
 redo-floorplan:
 	$(ORFS) clean_floorplan clean_place
 	$(LAYOUT_MAKE) place
@@ -88,12 +163,37 @@ $(LAYOUT_DIR)/placed_timing.txt: $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb f
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TIMING_DB=$< TIMING_SDC=$(LAYOUT_SDC) \
 	  $(shell command -v laypnr) -threads $(NUM_CORES) -exit flow/report_timing.tcl > $@ 2>&1
 
+# Each stage from the tree on is timed at both corners, with the clocks
+# propagated: on placement estimates after the tree, on global routes after
+# global routing and on extracted wires after detailed routing.
+LAYOUT_LAYPNR = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(shell command -v laypnr) \
+  -threads $(NUM_CORES) -exit
+
+define stage-timing
+$(LAYOUT_DIR)/$(1)_timing_$(4).txt: $(LAYOUT_RESULTS)/$(2).odb flow/report_timing.tcl $(LAYOUT_SDC)
+	TIMING_DB=$$< TIMING_SDC=$(LAYOUT_SDC) TIMING_TREE=1 TIMING_WIRES=$(3) TIMING_CORNER=$(4) \
+	  $(LAYOUT_LAYPNR) flow/report_timing.tcl > $$@ 2>&1
+endef
+
+$(foreach corner,slow fast, \
+  $(eval $(call stage-timing,cts,4_cts,placement,$(corner))) \
+  $(eval $(call stage-timing,grt,5_1_grt,global_routing,$(corner))) \
+  $(eval $(call stage-timing,route,5_route,extracted,$(corner))))
+
+timing-reports = $(LAYOUT_DIR)/$(1)_timing_slow.txt $(LAYOUT_DIR)/$(1)_timing_fast.txt
+
 # ---------------------------------------------------------------- picture
 layout-picture: $(LAYOUT_DIR)/placed.png
 
 $(LAYOUT_DIR)/placed.png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
 	  openroad -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+
+routed-picture: $(LAYOUT_DIR)/routed.png
+
+$(LAYOUT_DIR)/routed.png: $(FINAL_DEF) flow/route_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_FILE=$@ \
+	  openroad -no_splash -exit flow/route_picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1
 
 # ---------------------------------------------------------------- checks
 check-placement: $(PLACED_DEF)
