@@ -27,7 +27,7 @@ model-check:
 
 # ---------------------------------------------------------------- sign-off
 signoff-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/function
 
 signoff-early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(CONFIG) -D stage=synth --early $(SYNTH_NETLIST) --out $(BUILD)/signoff/early_synth
