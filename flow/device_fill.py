@@ -70,28 +70,23 @@ def layer_region(spec):
 
 
 # ---------------------------------------------------------------- metal fill
-# The kit's script leaves its metal fill as cells. Their shapes are copied
-# into the top cell and the cells are deleted, so that the chip holds no
-# cell that its database lacks.
-# Each placement of the script's cells is an array, so every member of it
-# is copied.
-fill_cells = {}
+# The kit's script leaves its metal fill as arrays of cells. Their shapes
+# are copied flat into the top cell and the cells are deleted, so that the
+# chip holds no cell that its database lacks.
+fill_cells = set()
 for inst in top.each_inst():
     if inst.cell.name.endswith("_FILL_CELL"):
-        fill_cells.setdefault(inst.cell_index, []).append(inst.cell_inst.dup())
-copies = 0
-for index, placements in fill_cells.items():
-    cell = layout.cell(index)
-    for layer in layout.layer_indexes():
-        shapes = db.Region(cell.begin_shapes_rec(layer))
-        if shapes.is_empty():
-            continue
-        for placement in placements:
-            for trans in placement.each_cplx_trans():
-                top.shapes(layer).insert(shapes.transformed(trans))
-                copies += 1
+        fill_cells.add(inst.cell_index)
+for layer in layout.layer_indexes():
+    shapes = top.begin_shapes_rec(layer)
+    shapes.unselect_all_cells()
+    shapes.select_cells(list(fill_cells))
+    region = db.Region(shapes)
+    if not region.is_empty():
+        top.shapes(layer).insert(region)
+for index in fill_cells:
     layout.delete_cell(index)
-note(f"metal fill of {len(fill_cells)} cells, {copies} placements, moved into {top.name}")
+note(f"metal fill of {len(fill_cells)} cells moved into {top.name}")
 
 # ---------------------------------------------------------------- free area
 # Fill goes inside the seal ring and off every cell, pad and macro. Vias are
