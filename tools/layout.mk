@@ -57,23 +57,12 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 	mkdir -p $(@D)
 	cp $< $@
 
-# ---------------------------------------------------------------- stages
-floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
-	$(ORFS) floorplan
-	$(call write-stage-defs,$(FLOORPLAN_STAGES))
-
-place: floorplan
-	$(ORFS) place place_repair_timing
-	$(call write-stage-defs,$(PLACE_STAGES))
-	cp $(LAYOUT_DEFS)/3_6_place_repair_timing.def $(PLACED_DEF)
-
-placed-def: $(PLACED_DEF)
-
-$(PLACED_DEF):
-	$(LAYOUT_MAKE) place
-
-# The flow does not track its hooks and settings, so a stage result older
-# than any of its inputs is removed first and the stage runs again.
+# The flow does not track its hooks and settings, and -o keeps it from
+# seeing a new netlist, so a stage result older than any of its inputs is
+# removed first and the stage runs again, with every stage after it.
+FLOORPLAN_INPUTS = $(LAYOUT_CONFIG) flow/pad_ring.tcl flow/tracks.tcl flow/routing_layers.tcl \
+  flow/macro_rows.tcl flow/rows.tcl flow/scan_swap.tcl flow/pdn.tcl
+PLACE_INPUTS = $(LAYOUT_CONFIG) flow/scan_stitch.tcl
 CTS_INPUTS   = $(LAYOUT_CONFIG) $(LAYOUT_SDC) flow/clock_trunk.tcl flow/clock_repair.tcl
 GRT_INPUTS   = $(LAYOUT_CONFIG) flow/route_capacity.tcl flow/route_antennas.tcl
 ROUTE_INPUTS = $(LAYOUT_CONFIG)
@@ -87,6 +76,24 @@ define drop-stale
 	done
 endef
 
+# ---------------------------------------------------------------- stages
+floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	$(call drop-stale,1_synth.odb,$(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc)
+	$(call drop-stale,2_1_floorplan.odb,$(FLOORPLAN_INPUTS))
+	$(ORFS) floorplan
+	$(call write-stage-defs,$(FLOORPLAN_STAGES))
+
+place: floorplan
+	$(call drop-stale,3_1_place_gp_skip_io.odb,$(PLACE_INPUTS))
+	$(ORFS) place place_repair_timing
+	$(call write-stage-defs,$(PLACE_STAGES))
+	cp $(LAYOUT_DEFS)/3_6_place_repair_timing.def $(PLACED_DEF)
+
+placed-def: $(PLACED_DEF)
+
+$(PLACED_DEF):
+	$(LAYOUT_MAKE) place
+
 # The tree starts from the repaired placement, which the flow would
 # otherwise skip for the placement before repair.
 cts: place
@@ -94,8 +101,23 @@ cts: place
 	  cp $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb $(LAYOUT_RESULTS)/3_place.odb
 	$(call drop-stale,4_1_cts.odb,$(CTS_INPUTS))
 	$(ORFS) cts
+	$(LAYOUT_MAKE) $(SHIFT_HOLD_DB)
 	$(call write-stage-defs,4_cts)
 	$(LAYOUT_MAKE) $(call timing-reports,cts)
+
+# Hold under the shift constraints is repaired in a session of its own on
+# the saved tree, whose database then stands as the tree stage's result.
+SHIFT_SDC     ?= constraints/kcbf_shift.sdc
+SHIFT_HOLD_DB := $(LAYOUT_RESULTS)/4_2_shift_hold.odb
+CONFIG_VALUE   = $(shell sed -n 's/^export $(1) *= *//p' $(LAYOUT_CONFIG))
+
+$(SHIFT_HOLD_DB): $(LAYOUT_RESULTS)/4_1_cts.odb flow/shift_hold.tcl $(SHIFT_SDC)
+	SHIFT_DB_IN=$< SHIFT_DB_OUT=$@ SHIFT_SDC=$(SHIFT_SDC) \
+	  HOLD_SLACK_MARGIN=$(call CONFIG_VALUE,HOLD_SLACK_MARGIN) \
+	  DONT_USE_CELLS='$(call CONFIG_VALUE,DONT_USE_CELLS)' \
+	  $(LAYOUT_LAYPNR) flow/shift_hold.tcl > $(LAYOUT_DIR)/shift_hold.log 2>&1
+	grep -A1 "^shift hold" $(LAYOUT_DIR)/shift_hold.log
+	cp $@ $(LAYOUT_RESULTS)/4_cts.odb
 
 # The router writes a congestion report only where it finds congestion, so
 # old reports go first.
@@ -232,3 +254,19 @@ placed-netlist: $(PLACED_NETLIST)
 $(PLACED_NETLIST): $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb flow/write_netlist.tcl
 	NETLIST_DB=$< NETLIST_FILE=$@ \
 	  $(shell command -v laypnr) -threads $(NUM_CORES) -exit flow/write_netlist.tcl > $(LAYOUT_DIR)/write_netlist.log 2>&1
+
+# ---------------------------------------------------------------- clock report
+# Clock arrival at every sink of the final layout under the functional
+# constraints, one session a corner.
+CLOCK_CHECK_DIR ?= $(BUILD)/clock_check
+CLOCK_SDC       ?= constraints/kcbf_func.sdc
+CLOCK_REPORTS    = $(foreach corner,slow typ fast,$(CLOCK_CHECK_DIR)/$(corner).tsv)
+
+.PHONY: clock-reports
+
+clock-reports: $(CLOCK_REPORTS)
+
+$(CLOCK_CHECK_DIR)/%.tsv: $(LAYOUT_RESULTS)/6_final.odb flow/clock_report.tcl $(CLOCK_SDC)
+	mkdir -p $(@D)
+	CLOCK_CORNER=$* CLOCK_DB=$< CLOCK_SDC=$(CLOCK_SDC) CLOCK_REPORT=$@ \
+	  $(LAYOUT_LAYPNR) flow/clock_report.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
