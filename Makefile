@@ -59,20 +59,25 @@ check-clock-tree-damaged: $(CLOCK_REPORTS)
 	  echo "the damaged clock report failed the check, as it must"; \
 	fi
 
+# The bench figure comes from the whole sign-off run, or from the function
+# checks' run in CI.
+LATENCY_REPORT ?= $(SIGNOFF_DIR)/report.json
+
 check-latency: check-clock-tree
-	$(PYTHON) scripts/check_latency.py --report $(SIGNOFF_DIR)/report.json --clock-figures $(CLOCK_FIGURES)
+	$(PYTHON) scripts/check_latency.py --report $(LATENCY_REPORT) --clock-figures $(CLOCK_FIGURES)
 
 # A dac_clk delay of 40 ns puts the DAC sample four cycles later, over the limit.
 check-latency-damaged: check-clock-tree
 	mkdir -p $(BUILD)/clock_check_damaged
 	sed -E 's/^dac_clk_delay_ns\t[^\t]*/dac_clk_delay_ns\t40.0/' $(CLOCK_FIGURES) \
 	  > $(BUILD)/clock_check_damaged/figures.tsv
-	if $(PYTHON) scripts/check_latency.py --report $(SIGNOFF_DIR)/report.json \
-	     --clock-figures $(BUILD)/clock_check_damaged/figures.tsv; then \
-	  echo "the damaged clock figures passed the check"; exit 1; \
-	else \
-	  echo "the damaged clock figures failed the check, as it must"; \
+	if $(PYTHON) scripts/check_latency.py --report $(LATENCY_REPORT) \
+	     --clock-figures $(BUILD)/clock_check_damaged/figures.tsv > $(BUILD)/clock_check_damaged/latency.log; then \
+	  cat $(BUILD)/clock_check_damaged/latency.log; echo "the damaged clock figures passed the check"; exit 1; \
 	fi
+	cat $(BUILD)/clock_check_damaged/latency.log
+	grep -q "^latency at the pins" $(BUILD)/clock_check_damaged/latency.log
+	@echo "the damaged clock figures failed the check, as it must"
 
 # Signal wiring on Metal1 to Metal5, the ports' bond pads aside
 .PHONY: check-signal-layers check-signal-layers-damaged
@@ -89,6 +94,68 @@ check-signal-layers-damaged: $(FINAL_DEF)
 	else \
 	  echo "the damaged layout failed the check, as it must"; \
 	fi
+
+# TopMetal2 spacing beside wide lines, and utilization at the floorplan
+# and after routing
+.PHONY: check-tm2-spacing check-tm2-spacing-damaged check-utilization check-utilization-damaged
+
+TM2_CHECK_DIR   ?= $(BUILD)/tm2_check
+TM2_DAMAGED_DIR ?= $(BUILD)/tm2_check_damaged
+UTIL_CHECK_DIR  ?= $(BUILD)/util_check
+
+check-tm2-spacing: $(FINAL_GDS)
+	$(PYTHON) scripts/check_tm2_spacing.py --report $(TM2_CHECK_DIR)/tm2_spacing.lyrdb $(FINAL_GDS)
+
+check-tm2-spacing-damaged: $(FINAL_GDS)
+	$(PYTHON) scripts/check_tm2_spacing.py --write-damaged $(TM2_DAMAGED_DIR)/final.gds $(FINAL_GDS)
+	status=0; $(PYTHON) scripts/check_tm2_spacing.py --report $(TM2_DAMAGED_DIR)/tm2_spacing.lyrdb \
+	  $(TM2_DAMAGED_DIR)/final.gds || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the damaged layout did not fail the check (exit $$status)"; exit 1; fi
+	@echo "the damaged layout failed the check, as it must"
+
+check-utilization: $(FINAL_DEF)
+	$(PYTHON) scripts/check_utilization.py --floorplan $(LAYOUT_DEFS)/2_floorplan.def $(FINAL_DEF)
+
+# Halving every row halves the core, which doubles the utilization.
+check-utilization-damaged: $(FINAL_DEF)
+	mkdir -p $(UTIL_CHECK_DIR)
+	awk '$$1 == "ROW" { $$5 = int($$5 / 2) } { print }' $(LAYOUT_DEFS)/2_floorplan.def \
+	  > $(UTIL_CHECK_DIR)/2_floorplan_damaged.def
+	awk '$$1 == "ROW" { $$5 = int($$5 / 2) } { print }' $(FINAL_DEF) > $(UTIL_CHECK_DIR)/final_damaged.def
+	status=0; $(PYTHON) scripts/check_utilization.py --floorplan $(UTIL_CHECK_DIR)/2_floorplan_damaged.def \
+	  $(FINAL_DEF) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the damaged floorplan did not fail the check (exit $$status)"; exit 1; fi
+	status=0; $(PYTHON) scripts/check_utilization.py --floorplan $(LAYOUT_DEFS)/2_floorplan.def \
+	  $(UTIL_CHECK_DIR)/final_damaged.def || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the damaged final layout did not fail the check (exit $$status)"; exit 1; fi
+	@echo "both damaged layouts failed the check, as they must"
+
+# ---------------------------------------------------------------- sign-off
+# The whole sign-off of the routed chip and the project's own checks. make
+# builds the layout from the committed files first. A failing check does
+# not stop the others, and any failure fails the target.
+OWN_CHECKS = check-clock-tree check-latency check-signal-layers check-tm2-spacing \
+             check-utilization scan-flush xcheck
+OWN_CHECKS_DAMAGED = check-clock-tree-damaged check-latency-damaged check-signal-layers-damaged \
+                     check-tm2-spacing-damaged check-utilization-damaged scan-flush-damaged \
+                     xcheck-damaged
+
+.PHONY: signoff signoff-record own-checks own-checks-damaged
+
+signoff:
+	$(MAKE) finish routed-picture
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks own-checks-damaged || status=1; \
+	exit $$status
+
+# Renews runs/signoff.csv, whose figures the record check holds later runs to
+signoff-record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
+
+own-checks: $(OWN_CHECKS)
+
+own-checks-damaged: $(OWN_CHECKS_DAMAGED)
 
 # ---------------------------------------------------------------- CI
 # The function checks, synthesis and the flow through placement, then the
