@@ -139,9 +139,11 @@ module kcbf_drive (
   // ---------------------------------------------------------------- phase
   // The phase restarts at 0 unless the excitation ran through the last turn.
   // Held at 0 while inactive, so the sine and the product are 0 as well.
-  logic        active [2];
+  // Each excitation keeps its phase in a plain vector of its own block, so
+  // that the register names of the RTL and the netlist pair bit for bit.
+  logic        active      [2];
   logic        active_next [2];
-  logic [23:0] phase  [2];
+  logic [23:0] phase       [2];
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -149,26 +151,30 @@ module kcbf_drive (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active <= '{default: 1'b0};
-      phase  <= '{default: '0};
-    end else begin
-      for (int e = 0; e < 2; e++) begin
-        if (turn_point) begin
-          active[e] <= active_next[e];
-          if (active_next[e] && active[e] && aligned) begin
-            phase[e] <= phase[e] + step[e];
-          end else begin
-            phase[e] <= 24'd0;
-          end
-        end else if (active[e]) begin
-          phase[e] <= phase[e] + step[e];
+  for (genvar e = 0; e < 2; e++) begin : g_excitation
+    logic        running;
+    logic [23:0] angle;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        running <= 1'b0;
+        angle   <= 24'd0;
+      end else if (turn_point) begin
+        running <= active_next[e];
+        if (active_next[e] && running && aligned) begin
+          angle <= angle + step[e];
         end else begin
-          phase[e] <= 24'd0;
+          angle <= 24'd0;
         end
+      end else if (running) begin
+        angle <= angle + step[e];
+      end else begin
+        angle <= 24'd0;
       end
     end
+
+    assign active[e] = running;
+    assign phase[e]  = angle;
   end
 
   // ---------------------------------------------------------------- sine
