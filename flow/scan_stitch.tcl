@@ -131,6 +131,23 @@ set chains {}
 set start 0
 for {set c 0} {$c < $chain_count} {incr c} {
   set length [expr {($total - $start) / ($chain_count - $c)}]
+
+  # In operation the ring clock mux passes rclk, and a chain that ended on a
+  # ring register would drive scan_out, timed on bclk, from rclk. Such a
+  # chain takes the rest of the ring registers and one flop of the next
+  # domain, which rclk reaches through a bounded crossing.
+  set ring_domain "rise u_core.u_clkgen.u_ring_clock_mux.u_cell"
+  set extended 0
+  if {$c < $chain_count - 1} {
+    while {$start + $length < $total} {
+      set last [lindex $flops [expr {$start + $length - 1}]]
+      if {$domain_of($last) ne $ring_domain && !($extended && [is_sync_first_stage $last])} {
+        break
+      }
+      incr length
+      set extended 1
+    }
+  }
   set chain [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length
 
