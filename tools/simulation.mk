@@ -31,13 +31,14 @@ $(BENCH_DIR)/kcbf_tb: design.json $(BENCH_RTL) $(BENCH_TB) tb/models/kit_cells.s
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
-# Each run's last line must be BENCH PASS
+# Each run must print BENCH PASS and no BENCH FAIL. The simulator's own
+# report follows the bench's last line.
 bench: bench-build
 	@status=0; \
 	for test in $(BENCH_TESTS); do \
 	  $(BENCH_DIR)/kcbf_tb +test=$$test +period_ns=10 > $(BENCH_DIR)/$$test.log 2>&1; \
-	  last=$$(tail -1 $(BENCH_DIR)/$$test.log); \
-	  printf '%-22s %s\n' $$test "$$last"; \
-	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	  if grep -qx "BENCH PASS" $(BENCH_DIR)/$$test.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$test.log; then \
+	    verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf '%-22s %s\n' $$test $$verdict; \
 	done; \
 	exit $$status
