@@ -381,6 +381,33 @@ def case_image():
     return case
 
 
+def case_image_residue():
+    # Mode 0 at tune 0 has the kernel 2047 on every bunch and w = 2047, so
+    # zf(t) = z(t) + 2047 (z(t) - z(t-1)). Envelopes z(t) = 4107 - 2t leave
+    # zf(t) = 13 - 2t, from 11 down to -1, which the fit scales up by 11 to
+    # 14 bits. A short memory lets the last updates set the ratio.
+    case = Case("image_residue", idle=19, turns=1 + 8, seed=18)
+    case.write(model.ADDR_CTRL, model.CTRL_CAPTURE_AUTO)
+    case.write(model.ADDR_CAPTURE_INTERVAL, 0xFFFF)
+    case.write(model.ADDR_FIT_RHO, 0x1000)
+    case.write(model.ADDR_FIT_THRESHOLD, 0)
+    case.write(model.ADDR_FIT_P_INIT, 0xFFFF)
+
+    kernel = int(model.COSINE[0])
+    for turn in range(model.TURNS_PER_CAPTURE):
+        envelope = 4107 - 2 * turn
+        total = next(s for s in range(4 * envelope) if (kernel * s) >> 11 == envelope)
+        base, extra = divmod(total, B)
+        samples = np.full(B, base)
+        samples[(np.arange(extra) * B) // extra] += 1
+        start = case.cycle_of(1 + turn)
+        case.signal[start:start + B] = samples
+    case.quantize()
+    case.slots = [0]
+    case.notes.append("slot 0 envelopes falling by 2 per turn, zf from 11 to -1 after image cancellation")
+    return case
+
+
 def case_silent_then_growing():
     interval = model.INTERVAL_RESET[LANES]
     captures = 6
@@ -414,6 +441,7 @@ CASE_BUILDERS = {
     "markers": case_markers,
     "tune_leak": case_tune_leak,
     "image": case_image,
+    "image_residue": case_image_residue,
     "silent_then_growing": case_silent_then_growing,
     "excite": case_excite,
 }

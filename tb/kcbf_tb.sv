@@ -35,17 +35,20 @@ module kcbf_tb;
   // Clocks
   // ==========================================================================
 
-  logic bclk      = 1'b0;
-  logic rclk      = 1'b0;
-  bit   bclk_stop = 0;
-  bit   done      = 0;
+  logic bclk        = 1'b0;
+  logic rclk        = 1'b0;
+  bit   bclk_stop   = 0;
+  int   bclk_credit = 0;
+  bit   done        = 0;
 
+  // While bclk is stopped, each unit of credit gives one more cycle.
   initial begin
     #(bclk_period);
     while (!done) begin
-      if (bclk_stop) begin
-        wait (!bclk_stop || done);
+      if (bclk_stop && bclk_credit == 0) begin
+        wait (!bclk_stop || bclk_credit > 0 || done);
       end else begin
+        if (bclk_stop) bclk_credit--;
         bclk = 1'b1;
         #(bclk_period / 2.0);
         bclk = 1'b0;
@@ -835,6 +838,7 @@ module kcbf_tb;
   int           request_lengths [$];
   int           request_guard   = -1;
   int           request_restart = -1;
+  int           request_pulses  = 0;
   bit           request_lost_ok = 0;
   bit           request_pending = 0;
   logic [31:0]  answer_rdata;
@@ -843,6 +847,14 @@ module kcbf_tb;
   task automatic restart_bclk_at(input longint e);
     while (redge < e) @(posedge rclk);
     bclk_stop = 0;
+  endtask
+
+  // The pulses start 21 ns after the rclk edge, so none of their edges meets
+  // an rclk edge at a bclk period of 10 ns.
+  task automatic pulse_bclk_at(input longint e, input int pulses);
+    while (redge < e) @(posedge rclk);
+    #(21.0);
+    bclk_credit = pulses;
   endtask
 
   initial begin : ring_server
@@ -861,6 +873,10 @@ module kcbf_tb;
         fork
           restart_bclk_at(dut_sample_edge(request_restart));
         join_none
+      if (request_pulses > 0)
+        fork
+          pulse_bclk_at(dut_sample_edge(POS_WAIT + 1), request_pulses);
+        join_none
       ring_collect(back, returned);
       ring_decode(request_frames[request_frames.size() - 1], back, returned, request_lost_ok,
                   answer_rdata, answer_status);
@@ -872,15 +888,17 @@ module kcbf_tb;
   // the next and the last one whole, and returns the answer to the last.
   // With guard set to k, frame k writes the core reset bit in mid-traffic.
   // With restart set to i, bclk starts again once the chip has taken nibble
-  // i of the last frame.
+  // i of the last frame. With pulses set while bclk is stopped, bclk gives
+  // that many cycles once the chip has taken the second WAIT nibble.
   task automatic ring_exchange(input logic [167:0] frames [$], input int lengths [$], input int guard,
                                input int restart, input bit may_be_lost, input bit locked,
-                               output logic [3:0] status, output logic [31:0] rdata);
+                               output logic [3:0] status, output logic [31:0] rdata, input int pulses = 0);
     if (!locked) ring_lock();
     request_frames  = frames;
     request_lengths = lengths;
     request_guard   = guard;
     request_restart = restart;
+    request_pulses  = pulses;
     request_lost_ok = may_be_lost;
     request_pending = 1;
     wait (!request_pending);
@@ -1475,6 +1493,137 @@ module kcbf_tb;
     marker_on = 0;
   endtask
 
+  // In test mode the ring clock is bclk. With scan_en low every register
+  // works as in operation, so the ring forwards each nibble one bclk cycle
+  // later.
+  task automatic expect_ring_forwarding(input int cycles, input string what);
+    logic [4:0] taken;
+    int         nonzero = 0;
+    int         wrong   = 0;
+
+    repeat (cycles) begin
+      @(posedge bclk);
+      taken = {dut_ring_fin, dut_ring_din};
+      @(negedge bclk);
+      if (taken[3:0] != 4'h0) nonzero++;
+      if ({ring_fout, ring_dout} !== taken) wrong++;
+    end
+    if (wrong > 0)
+      fail($sformatf("%s: %0d of %0d nibbles not forwarded one bclk cycle later", what, wrong, cycles));
+    if (nonzero == 0)
+      fail($sformatf("%s: ring_din stayed 0, so forwarding was not shown", what));
+  endtask
+
+  // rst_n clears the ring in test mode as well, at once, and its release
+  // lets the ring forward again.
+  task automatic test_mode_ring(output longint released);
+    int waited = 0;
+    int wrong  = 0;
+
+    reset_serial++;
+    rx_on        = 0;
+    stream_check = 0;
+    dac_check_on = 0;
+    marker_on    = 0;
+    sync_bclk();
+    test_mode = 1'b1;
+    wait_cycles(48);
+    expect_ring_forwarding(64, "test mode");
+
+    // rst_n falls in mid-cycle while ring_dout holds a nonzero nibble
+    do begin
+      @(posedge bclk);
+      #(bclk_period * 0.3);
+      waited++;
+    end while (ring_dout === 4'h0 && waited < 64);
+    check(waited < 64, "ring_dout stayed 0 in test mode, so the clear by rst_n is not shown");
+    rst_n = 1'b0;
+    model_reset();
+    #(1.0);
+    check(ring_dout === 4'h0 && ring_fout === 1'b0,
+          $sformatf("ring_dout %h ring_fout %b 1 ns after rst_n fell in test mode", ring_dout, ring_fout));
+    repeat (20) begin
+      @(negedge bclk);
+      if (ring_dout !== 4'h0 || ring_fout !== 1'b0) wrong++;
+    end
+    check(wrong == 0, $sformatf("ring outputs not 0 in %0d of 20 cycles with rst_n low in test mode", wrong));
+    @(posedge bclk);
+    #(bclk_period * 0.2);
+    rst_n = 1'b1;
+    wait_cycles(4);
+    expect_ring_forwarding(64, "test mode after rst_n");
+
+    sync_bclk();
+    test_mode = 1'b0;
+    released  = cycle;
+    ring_restart();
+    wait_rclk(6);
+    dac_check_on = 1;
+  endtask
+
+  // qclk rises at the bclk edges where phase goes from 3 to 0. With bclk
+  // stopped at phase p, a core access is answered after a number of bclk
+  // cycles that is a multiple of 4 less p, whatever the depth of the
+  // handshake. phase is 0 at cycle `released`, where test_mode fell.
+  task automatic access_trial(input longint released, input int phase, input int pulses, output bit answered);
+    logic [167:0] frames [$];
+    int           lengths [$];
+    logic [3:0]   status;
+    logic [31:0]  rdata;
+
+    do sync_bclk(); while ((cycle - released) % 4 != phase);
+    @(negedge bclk);
+    bclk_stop = 1;
+    frames.push_back(frame_build(dut_hop(), CMD_READ, ADDR_ID, 32'h0));
+    lengths.push_back(FRAME_NIBBLES);
+    ring_exchange(frames, lengths, -1, -1, 0, 0, status, rdata, pulses);
+    answered = (status == ST_OK);
+    if (status == ST_OK && rdata !== CHIP_ID)
+      fail($sformatf("ID read with %0d bclk cycles read %h", pulses, rdata));
+    if (status != ST_OK && status != ST_TIMEOUT)
+      fail($sformatf("ID read with %0d bclk cycles answered %s", pulses, status_name(status)));
+
+    // bclk runs again off the rclk edges, and the late answer comes back
+    bclk_credit = 0;
+    #(21.0);
+    bclk_stop = 0;
+    wait_rclk(4);
+  endtask
+
+  task automatic qclk_phase_trials(input longint released);
+    int needed [4];
+    int low;
+    int high;
+    int middle;
+    bit answered;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      low  = 1;
+      high = 48;
+      access_trial(released, phase, high, answered);
+      if (!answered) begin
+        fail($sformatf("ID read with bclk stopped at phase %0d not answered after %0d cycles", phase, high));
+        return;
+      end
+      while (low < high) begin
+        middle = (low + high) / 2;
+        access_trial(released, phase, middle, answered);
+        if (answered) high = middle;
+        else low = middle + 1;
+      end
+      needed[phase] = high;
+      note($sformatf("bclk stopped at phase %0d: an access needs %0d bclk cycles", phase, needed[phase]));
+    end
+    for (int phase = 0; phase < 4; phase++) begin
+      if ((needed[phase] + phase) % 4 != 0)
+        fail($sformatf("an access needs %0d bclk cycles from phase %0d, so qclk does not rise where phase goes from 3 to 0",
+                       needed[phase], phase));
+      if (needed[phase] + phase != needed[0])
+        fail($sformatf("an access needs %0d bclk cycles from phase %0d and %0d from phase 0",
+                       needed[phase], phase, needed[0]));
+    end
+  endtask
+
   localparam int SCAN_FLUSH_CYCLES = 4096;
 
   task automatic test_clocks();
@@ -1539,6 +1688,9 @@ module kcbf_tb;
       phase_trial(released, trial % 4, "test_mode", k_test, phase);
       last_phase = phase;
     end
+
+    test_mode_ring(released);
+    qclk_phase_trials(released);
     chip_reset();
   endtask
 
@@ -2393,7 +2545,7 @@ module kcbf_tb;
       "errors":              return 4000.0;
       "shared":              return 4000.0;
       "ring":                return 1500.0;
-      "clocks":              return 1000.0;
+      "clocks":              return 1300.0;
       default:               return 800.0;
     endcase
   endfunction
@@ -2412,7 +2564,11 @@ module kcbf_tb;
       "ring":     test_ring();
       "errors":   test_errors();
       "shared":   test_shared();
-      "markers", "rails", "silent_then_growing", "tune_leak", "image", "excite":
+      "image": begin
+                  run_case("image");
+                  run_case("image_residue");
+                end
+      "markers", "rails", "silent_then_growing", "tune_leak", "excite":
                   run_case(name);
       default:    fail($sformatf("unknown test %s", name));
     endcase
