@@ -160,12 +160,19 @@ finish: route $(SEAL_GDS_FILE)
 # device_fill.py fills those layers off the cells.
 METAL_FILL_GDS = $(LAYOUT_DIR)/metal_fill.gds
 
-$(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/device_fill.py
+# The kit's metal fill keeps far from the wires, and metal_fill.py adds
+# smaller squares between them in the core.
+DEVICE_FILL_GDS = $(LAYOUT_DIR)/device_fill.gds
+
+$(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/device_fill.py flow/metal_fill.py
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(METAL_FILL_GDS) \
 	  $< > $(LAYOUT_DIR)/metal_fill.log 2>&1
-	klayout -zz -r flow/device_fill.py -rd input_gds=$(METAL_FILL_GDS) -rd output_gds=$@ \
+	klayout -zz -r flow/device_fill.py -rd input_gds=$(METAL_FILL_GDS) -rd output_gds=$(DEVICE_FILL_GDS) \
 	  > $(LAYOUT_DIR)/device_fill.log 2>&1
 	tail -3 $(LAYOUT_DIR)/device_fill.log
+	klayout -zz -r flow/metal_fill.py -rd input_gds=$(DEVICE_FILL_GDS) -rd output_gds=$@ \
+	  -rd core="$(call CONFIG_VALUE,CORE_AREA)" > $(LAYOUT_DIR)/core_fill.log 2>&1
+	tail -5 $(LAYOUT_DIR)/core_fill.log
 
 redo-floorplan:
 	$(ORFS) clean_floorplan clean_place
