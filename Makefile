@@ -160,7 +160,9 @@ own-checks-damaged: $(OWN_CHECKS_DAMAGED)
 # ---------------------------------------------------------------- CI
 # The function checks, synthesis and the flow through placement, then the
 # checks of the placed design: constraints, macros and supplies, floorplan
-# and scan, equivalence with the RTL and the early sign-off.
+# and scan, equivalence with the RTL and the early sign-off. Then the
+# layout to GDS and the project's own checks of it. The whole sign-off of
+# the layout takes over an hour and is left to make signoff.
 ci: signoff-function
 	$(MAKE) synth
 	$(MAKE) signoff-early-synth
@@ -171,6 +173,8 @@ ci: signoff-function
 	$(MAKE) placed-netlist
 	$(MAKE) equivalence NETLIST=$(PLACED_NETLIST)
 	$(MAKE) signoff-early
+	$(MAKE) finish
+	$(MAKE) own-checks own-checks-damaged LATENCY_REPORT=$(BUILD)/signoff/function/report.json
 
 clean:
 	rm -rf $(BUILD)/*
