@@ -142,3 +142,8 @@ export ANTENNA_RATIO_MARGIN   = 30
 
 # Decap cells break Metal1 spacing next to some cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# Hold is repaired again on the extracted routes, at both corners, where
+# the tree stage's margin of 0.1 ns had shrunk to 0.01 ns at a few SRAM
+# data inputs.
+export ROUTE_HOLD_MARGIN = 0.08
