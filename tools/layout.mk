@@ -131,8 +131,23 @@ global-route: cts
 route: global-route
 	$(call drop-stale,5_2_route.odb 5_3_fillcell.odb,$(ROUTE_INPUTS))
 	$(ORFS) route
+	$(LAYOUT_MAKE) $(ROUTE_ECO_DB)
 	$(call write-stage-defs,5_2_route 5_route)
 	$(LAYOUT_MAKE) $(call timing-reports,route)
+
+# Hold is repaired once more on the extracted routes, in a session of its
+# own, and that database then stands as the routing stage's result.
+ECO_SDC      ?= constraints/kcbf_func.sdc
+ROUTE_ECO_DB := $(LAYOUT_RESULTS)/5_4_route_eco.odb
+
+$(ROUTE_ECO_DB): $(LAYOUT_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl $(ECO_SDC)
+	ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_SDC=$(ECO_SDC) \
+	  ECO_HOLD_MARGIN=$(call CONFIG_VALUE,ROUTE_HOLD_MARGIN) \
+	  DONT_USE_CELLS='$(call CONFIG_VALUE,DONT_USE_CELLS)' \
+	  FILL_CELLS='$(call CONFIG_VALUE,FILL_CELLS)' \
+	  $(LAYOUT_LAYPNR) flow/route_eco.tcl > $(LAYOUT_DIR)/route_eco.log 2>&1
+	grep -A1 "^routed hold" $(LAYOUT_DIR)/route_eco.log
+	cp $@ $(LAYOUT_RESULTS)/5_route.odb
 
 # ---------------------------------------------------------------- finish
 KIT_KLAYOUT   = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
