@@ -46,6 +46,13 @@ Skew across a crossing             bclk, hclk, qclk                0.8 ns
 Static IR drop                     each rail                       3 %
 =================================  ==============================  ==========
 
+1.2 RTL freeze
+--------------
+
+The RTL is frozen at commit 9389525, the last change that a sign-off
+report called for. From then on an RTL change needs a reason from a
+report, a review or a failing test, and its commit names that reason.
+
 2. Clocking
 ===========
 
@@ -529,8 +536,10 @@ The design has full scan with four chains, ``scan_in[3:0]`` to
 chains are stitched by location after a first global placement. In shift
 mode (``test_mode`` = 1, ``scan_en`` = 1) every clock gate is open and the
 ring clock mux selects bclk, so every register shifts on bclk at 25 MHz. A
-chain is ordered by clock domain and never ends on the first stage of a
-synchronizer. In the RTL ``scan_out`` is driven low.
+chain is ordered by clock domain, with a lockup latch after each rising-edge
+domain, and never ends on the first stage of a synchronizer or on a ring
+register, which runs on rclk in operation. The chains hold 1,056, 1,056,
+1,140 and 973 flops. In the RTL ``scan_out`` is driven low.
 
 9. Memories
 ===========
@@ -714,8 +723,9 @@ included. The static IR drop limit is 3 % of the supply on each rail.
 12.2 Clock tree
 ---------------
 
-bclk enters at the west pad and runs through a trunk of strong buffers,
-400 to 500 um apart, to the three matched clock gates in the filter band.
+bclk enters at the west pad and runs through a trunk of three strong
+buffers, about 310 um apart, to the three matched clock gates in the filter
+band.
 The insertion budget at the slow corner is about 0.2 ns of pad, 0.6 ns of
 trunk, 0.3 ns of gate and 1.5 to 2 ns of tree below each gate, within the
 3.5 ns from the bclk pad to every sink. Below each gate the tree has a

@@ -19,9 +19,22 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 2    first_placement            before    placement     -4.470     -88.9     not run   not run   n/a  1.572         54.5 %
 3    first_placement (fixed)    20c1414   placement     +0.520     0         not run   not run   n/a  1.572         54.5 %
 4    core_resize                d1aefac   placement     +0.522     0         not run   not run   n/a  1.643         55.9 %
+5    first_signoff              9fbe487   sign-off      +0.223     0         +0.047    4         21   1.679         57.5 %
+6    second_signoff             623b6b5   sign-off      +0.118     0         -0.024    4         0    1.679         57.5 %
+7    second_signoff (fixed)     8d8f756   sign-off      +0.118     0         +0.088    4         0    1.680         57.6 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
 synthesized cells with the pad cells. Run 2 ran on the working tree before
 commit 20c1414, which holds its fixes. Its WNS is that of dac_clk, and its
 TNS the sum over the bclk and dac_clk port paths, the only failing ones.
+
+From run 5 on, WNS and hold are the sign-off command's worst over both
+modes and the three corners on its own extraction, the overflow is the
+global route's count of congested edges before its incremental repair,
+and DRC counts the markers of the kit's main and density rules. Run 5's
+markers were all density windows.
+
+``signoff.csv`` holds the main figures of run 7 as the sign-off command
+wrote them (``make signoff-record``). The record check holds later runs to
+within 2 % of them.
