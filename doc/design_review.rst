@@ -22,7 +22,7 @@ R1     A table write meets the front end's read of the  high      Write on port 
        same word once in 176 writes, and the macro                that word, wrapper assertion on equal            assertion in every run
        has no conflict handling.                                  addresses.
 R2     After reset the high taps read history never     high      DAC held at 0 and no history or capture until    ``resets``, four-state check
-       written, giving full-scale kicks for about                 the counter is aligned, fill count masks taps.   in every run
+       written, giving full-scale kicks for about                 the counter is aligned, fill count masks taps.   (``make xcheck``)
        1,400 cycles.
 R3     A marker that reloads the counter breaks the     high      Free-running counter, marker only compared,      ``markers``
        176-cycle spacing of history reads and                     moved after two consistent turns or on
@@ -39,13 +39,13 @@ R7     Wrong lane-count rules for three and five lanes  high      Corrected form
 R8     DAC setup margin about 0.3 ns at the slow        high      ``dac_clk`` delayed by about 1.5 ns, DAC         sign-off timing of the DAC ports
        corner.                                                    registers and driver on one branch.
 R9     The latency figure counted RTL edges while the   medium    DAC register at edge 6, the pins' delay added    ``workload`` figure, latency
-       pins add about one cycle.                                  by the latency script.                           script at the pins
+       pins add about one cycle.                                  by the latency script.                           ``make check-latency``
 R10    The chained ring had no clock output for the     high      ``rclk_out`` forwarded on its own pad, outputs   ``ring``, sign-off timing of
        next chip.                                                 timed against it.                                the ring ports
 R11    Fit RAMs on gated qclk cannot answer ring reads  medium    Fit RAMs on the free-running qclk, engine has    ``shared``
        between captures.                                          priority.
-R12    Insertion delay about 4.0 ns with the gates at   medium    bclk pad in the middle of the west edge, a       insertion-delay script on every
-       the west end.                                              trunk to the gates at the core centre.           tree
+R12    Insertion delay about 4.0 ns with the gates at   medium    bclk pad in the middle of the west edge, a       ``make check-clock-tree`` on
+       the west end.                                              trunk to the gates at the core centre.           every layout
 =====  ===============================================  ========  ===============================================  ================================
 
 2. Findings of the second review
