@@ -74,3 +74,9 @@ TopMetal2 place under 5 um, utilization 55.89 % at the floorplan and
 1,056, 1,140 and 973 flops. The kit's extra DRC rules were not run. The
 layout picture of run 7 is ``run7_routed.png``, drawn by ``make
 routed-picture``.
+
+``make signoff`` was then run as a whole on the same checkout. It found
+every stage up to date, ran the whole sign-off (SIGNOFF OPEN, 28 checks
+passed, the record check against ``signoff.csv`` among them) and every own
+check with its damaged input, and ended with exit status 0 after 32
+minutes, with a DRC run of the extra rules beside it.
