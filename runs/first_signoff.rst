@@ -2,9 +2,9 @@
 .. first_signoff.rst  Run 5, first whole sign-off of the routed chip
 .. ===========================================================================
 
-===========================================
+============================================
 Run 5: first whole sign-off of a routed chip
-===========================================
+============================================
 
 Run 5 took the two-lane netlist of commit 9fbe487 from the floorplan to a
 filled GDS in 8 minutes 38 seconds, with the new hold repair under the
