@@ -153,6 +153,15 @@ signoff:
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
+# The kit's extra DRC rules take over an hour on this die, so the main
+# configuration leaves them out. This runs them alone on the same layout.
+.PHONY: signoff-extra-drc
+
+signoff-extra-drc:
+	sed 's/^extra_rules = false/extra_rules = true/' $(CONFIG) > $(BUILD)/signoff_extra.toml
+	grep -q '^extra_rules = true' $(BUILD)/signoff_extra.toml
+	$(SIGNOFF) run $(BUILD)/signoff_extra.toml --only drc --out $(BUILD)/signoff/extra_drc
+
 own-checks: $(OWN_CHECKS)
 
 own-checks-damaged: $(OWN_CHECKS_DAMAGED)

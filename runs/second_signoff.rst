@@ -71,7 +71,11 @@ insertion delay 3.313 ns at most at the slow corner, skew within a domain
 the crossing bound 0.473 ns, latency at the pins 7.55 bclk cycles, no
 TopMetal2 place under 5 um, utilization 55.89 % at the floorplan and
 57.59 % routed, and the scan flush through the four chains of 1,056,
-1,056, 1,140 and 973 flops. The kit's extra DRC rules were not run. The
+1,056, 1,140 and 973 flops. The kit's extra DRC rules, left out of the
+whole run, ran alone on the same layout (``make signoff-extra-drc``) in 77
+minutes 39 seconds and passed with no marker in any of their 292 rules;
+the part with the well, Activ and fill rules took 73 minutes of it on one
+core. The
 layout picture of run 7 is ``run7_routed.png``, drawn by ``make
 routed-picture``.
 

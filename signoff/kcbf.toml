@@ -36,8 +36,9 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
 
 # ---------------------------------------------------------------- decks
 # The extra rules of the kit's deck are left out, as at a release of a
-# design over 10,000 cells: one of their parts alone ran over 72 minutes on
-# this die without an end. The main rules and the density rules run.
+# design over 10,000 cells: on this die they take 78 minutes, most of it in
+# one part that runs on a single core. The main rules and the density rules
+# run here, and make signoff-extra-drc runs the extra ones alone.
 [decks]
 extra_rules = false
 
