@@ -49,25 +49,21 @@ module kcbf_frontend (
   } state_t;
 
   // ---------------------------------------------------------------- ADC registers
-  logic        [11:0] adc_fall;
-  logic               rev_fall;
-  logic        [11:0] adc_retimed;
-  logic               rev_retimed;
-
-  always_ff @(negedge clk) begin
-    adc_fall <= adc_data;
-    rev_fall <= adc_rev;
-  end
+  // The ADC word is sampled on the rising edge that ends its bclk cycle. The
+  // layout delays the pins' data to these registers, so that the edge falls
+  // in the middle of the ADC's valid window at every corner.
+  logic        [11:0] adc_sample;
+  logic               rev_sample;
 
   always_ff @(posedge clk) begin
-    adc_retimed <= adc_fall;
+    adc_sample <= adc_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rev_retimed <= 1'b0;
+      rev_sample <= 1'b0;
     end else begin
-      rev_retimed <= rev_fall;
+      rev_sample <= adc_rev;
     end
   end
 
@@ -116,14 +112,14 @@ module kcbf_frontend (
     unique case (state)
       STATE_SEEK: begin
         // Markers wait for the table clear, so that its reads run in order
-        if (rev_retimed && !clearing) begin
+        if (rev_sample && !clearing) begin
           bunch_next = 8'd0;
           state_next = STATE_CHECK;
         end
       end
 
       STATE_CHECK: begin
-        if (rev_retimed) begin
+        if (rev_sample) begin
           bunch_next = 8'd0;
           if (predicted == 8'd0) begin
             state_next = STATE_ALIGNED;
@@ -132,7 +128,7 @@ module kcbf_frontend (
       end
 
       STATE_ALIGNED: begin
-        if (rev_retimed && (predicted != 8'd0)) begin
+        if (rev_sample && (predicted != 8'd0)) begin
           marker_error = 1'b1;
           if (stray_valid && (stray_bunch == predicted)) begin
             marker_move = 1'b1;
@@ -142,12 +138,12 @@ module kcbf_frontend (
             stray_bunch_next = predicted;
             stray_valid_next = 1'b1;
           end
-        end else if (!rev_retimed && (predicted == 8'd0)) begin
+        end else if (!rev_sample && (predicted == 8'd0)) begin
           marker_error = 1'b1;
         end
 
         // A stray marker must return at the same count in the next turn
-        if (!rev_retimed && stray_valid && (stray_bunch == predicted)) begin
+        if (!rev_sample && stray_valid && (stray_bunch == predicted)) begin
           stray_valid_next = 1'b0;
         end
       end
@@ -204,7 +200,7 @@ module kcbf_frontend (
       cnt_marker_errors <= 16'd0;
       stat_marker_phase <= 2'd0;
     end else begin
-      if (rev_retimed) begin
+      if (rev_sample) begin
         stat_marker_phase <= phase;
       end
 
@@ -311,7 +307,7 @@ module kcbf_frontend (
   logic signed [11:0] x_next;
 
   assign table_unused = table_word[31:14];
-  assign difference   = 13'(signed'(adc_retimed)) - 13'(signed'(table_word[11:0]));
+  assign difference   = 13'(signed'(adc_sample)) - 13'(signed'(table_word[11:0]));
 
   always_comb begin
     if (difference[12] != difference[11]) begin
