@@ -72,7 +72,12 @@ export FILTER_BAND_HEIGHT  = 260
 export CLOCK_TRUNK_SPACING = 450
 
 export TAPCELL_TCL        = $(LAYOUT_FLOW_DIR)/rows.tcl
-export POST_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/post_floorplan.tcl
+
+# Delay cells on each ADC pin, which move the sampling edge towards the
+# middle of the ADC's valid window at every corner
+export ADC_DELAY_CELL   = sg13g2_dlygate4sd3_1
+export ADC_DELAY_STAGES = 6
 export PDN_TCL            = $(LAYOUT_FLOW_DIR)/pdn.tcl
 
 # ============================================================================
