@@ -106,10 +106,26 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------- order
-# Falling-edge domains ("fall" sorts first) shift ahead of rising ones. Each
-# domain runs along stripes that turn at each end, to keep chain neighbours
-# close on the die.
-set order [lsort -dictionary [dict keys $domains]]
+# Falling-edge domains shift first and the ring registers next, so that the
+# ring domain lies inside the first chain. In operation the ring clock mux
+# passes rclk, and a chain that ended on a ring register would drive
+# scan_out, timed on bclk, from rclk. Each domain runs along stripes that
+# turn at each end, to keep chain neighbours close on the die.
+set ring_domain "rise u_core.u_clkgen.u_ring_clock_mux.u_cell"
+set order {}
+foreach key [lsort -dictionary [dict keys $domains]] {
+  if {[lindex $key 0] eq "fall"} {
+    lappend order $key
+  }
+}
+if {[dict exists $domains $ring_domain]} {
+  lappend order $ring_domain
+}
+foreach key [lsort -dictionary [dict keys $domains]] {
+  if {[lindex $key 0] eq "rise" && $key ne $ring_domain} {
+    lappend order $key
+  }
+}
 
 set flops {}
 foreach key $order {
@@ -131,22 +147,9 @@ set chains {}
 set start 0
 for {set c 0} {$c < $chain_count} {incr c} {
   set length [expr {($total - $start) / ($chain_count - $c)}]
-
-  # In operation the ring clock mux passes rclk, and a chain that ended on a
-  # ring register would drive scan_out, timed on bclk, from rclk. Such a
-  # chain takes the rest of the ring registers and one flop of the next
-  # domain, which rclk reaches through a bounded crossing.
-  set ring_domain "rise u_core.u_clkgen.u_ring_clock_mux.u_cell"
-  set extended 0
-  if {$c < $chain_count - 1} {
-    while {$start + $length < $total} {
-      set last [lindex $flops [expr {$start + $length - 1}]]
-      if {$domain_of($last) ne $ring_domain && !($extended && [is_sync_first_stage $last])} {
-        break
-      }
-      incr length
-      set extended 1
-    }
+  set last [lindex $flops [expr {$start + $length - 1}]]
+  if {$domain_of($last) eq $ring_domain} {
+    error "scan chain $c would end on ring register [$last getName]"
   }
   set chain [lrange $flops $start [expr {$start + $length - 1}]]
   incr start $length

@@ -13,6 +13,7 @@ from collections import defaultdict
 FLOORPLAN_UTILIZATION = (52.0, 60.0)
 PLACED_UTILIZATION_MAX = 70.0
 SCAN_CHAINS = 4
+CHAIN_SPREAD = 0.01
 SCAN_ENABLE_FANOUT_MAX = 16
 TOP_SIGNAL_LAYER = "Metal5"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -414,6 +415,13 @@ def check_scan(report, layout, masters):
     unchained = len(flops) - len(seen)
     if unchained:
         problems.append("%d scan flops on no chain" % unchained)
+
+    # Shift time follows the longest chain
+    if len(lengths) == SCAN_CHAINS and min(lengths) > 0:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        if spread > CHAIN_SPREAD:
+            problems.append("chains differ by %.1f %% (%d against %d flops), over %.0f %%"
+                            % (100 * spread, max(lengths), min(lengths), 100 * CHAIN_SPREAD))
     report.result(not problems, "scan chains",
                   "; ".join(problems) if problems
                   else "%d chains of %s flops" % (len(lengths), ", ".join(map(str, lengths))))
