@@ -166,6 +166,62 @@ own-checks: $(OWN_CHECKS)
 
 own-checks-damaged: $(OWN_CHECKS_DAMAGED)
 
+# ---------------------------------------------------------------- pad list
+# The pad list of the routed chip and the timing at its pins, on the
+# parasitics of the whole sign-off run. PADS_RUN names that run in the
+# document, for example make pads PADS_RUN="run 8, commit abc1234".
+PADS_DIR      ?= $(BUILD)/pads
+PADS_RUN      ?=
+PADS_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
+PADS_TIMING    = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(PADS_DIR)/$(mode)_$(corner).tsv))
+PAD_LIST       = $(PYTHON) scripts/pad_list.py --config $(LAYOUT_CONFIG) --sdc constraints/kcbf_func.sdc
+
+.PHONY: pads pads-damaged
+
+define port-timing
+$(PADS_DIR)/$(1)_$(2).tsv: $(FINAL_DEF) $(SIGNOFF_DIR)/parasitics/$(3).spef flow/port_timing.tcl \
+                           constraints/kcbf_$(1).sdc
+	mkdir -p $$(@D)
+	PLATFORM_DIR=$(PADS_PLATFORM) PORT_MODE=$(1) PORT_CORNER=$(2) PORT_DEF=$(FINAL_DEF) \
+	  PORT_SPEF=$(SIGNOFF_DIR)/parasitics/$(3).spef PORT_SDC=constraints/kcbf_$(1).sdc PORT_TSV=$$@ \
+	  openroad -no_init -no_splash -threads 1 -exit flow/port_timing.tcl > $(PADS_DIR)/$(1)_$(2).log 2>&1 || \
+	  { tail -5 $(PADS_DIR)/$(1)_$(2).log; exit 1; }
+	tail -1 $(PADS_DIR)/$(1)_$(2).log
+endef
+
+$(foreach mode,func shift, \
+  $(eval $(call port-timing,$(mode),slow,slow_1p08V_125C)) \
+  $(eval $(call port-timing,$(mode),typ,typ_1p20V_25C)) \
+  $(eval $(call port-timing,$(mode),fast,fast_1p32V_m40C)))
+
+pads: $(PADS_TIMING)
+	$(PAD_LIST) --def $(FINAL_DEF) --timing $(PADS_TIMING) --run "$(PADS_RUN)" --output doc/pads.rst
+
+# A layout without the bond pad of dac_clk, and a timing table without its
+# ADC hold figure, must each fail.
+PADS_DAMAGED_DIR ?= $(PADS_DIR)/damaged
+
+pads-damaged: $(PADS_TIMING)
+	mkdir -p $(PADS_DAMAGED_DIR)
+	rm -f $(PADS_DAMAGED_DIR)/pads.rst
+	awk '$$2 == "IO_BOND_u_pad_dac_clk" {next} {print}' $(FINAL_DEF) > $(PADS_DAMAGED_DIR)/final.def
+	! cmp -s $(FINAL_DEF) $(PADS_DAMAGED_DIR)/final.def
+	awk -F'\t' '!($$1 == "ADC" && $$4 == "hold")' $(PADS_DIR)/func_typ.tsv > $(PADS_DAMAGED_DIR)/func_typ.tsv
+	! cmp -s $(PADS_DIR)/func_typ.tsv $(PADS_DAMAGED_DIR)/func_typ.tsv
+	status=0; $(PAD_LIST) --def $(PADS_DAMAGED_DIR)/final.def --timing $(PADS_TIMING) --run damaged \
+	  --output $(PADS_DAMAGED_DIR)/pads.rst > $(PADS_DAMAGED_DIR)/layout.log || status=$$?; \
+	cat $(PADS_DAMAGED_DIR)/layout.log; \
+	if [ $$status -ne 1 ] || ! grep -q "lacks a bond pad" $(PADS_DAMAGED_DIR)/layout.log; then \
+	  echo "the damaged layout did not fail the pad list (exit $$status)"; exit 1; fi
+	status=0; $(PAD_LIST) --def $(FINAL_DEF) --run damaged --output $(PADS_DAMAGED_DIR)/pads.rst \
+	  --timing $(filter-out $(PADS_DIR)/func_typ.tsv,$(PADS_TIMING)) $(PADS_DAMAGED_DIR)/func_typ.tsv \
+	  > $(PADS_DAMAGED_DIR)/timing.log || status=$$?; \
+	cat $(PADS_DAMAGED_DIR)/timing.log; \
+	if [ $$status -ne 1 ] || ! grep -q "no ADC hold figure" $(PADS_DAMAGED_DIR)/timing.log; then \
+	  echo "the damaged timing table did not fail the pad list (exit $$status)"; exit 1; fi
+	test ! -e $(PADS_DAMAGED_DIR)/pads.rst
+	@echo "the damaged layout and timing table failed the pad list, as they must"
+
 # ---------------------------------------------------------------- CI
 # The function checks, synthesis and the flow through placement, then the
 # checks of the placed design: constraints, macros and supplies, floorplan
