@@ -130,15 +130,33 @@ check-utilization-damaged: $(FINAL_DEF)
 	if [ $$status -ne 1 ]; then echo "the damaged final layout did not fail the check (exit $$status)"; exit 1; fi
 	@echo "both damaged layouts failed the check, as they must"
 
+# Slack with the metal fill on a grounded net, since the sign-off's
+# extraction leaves the fill out
+.PHONY: check-fill-timing check-fill-timing-damaged
+
+check-fill-timing: $(FILL_REPORTS)
+	$(PYTHON) scripts/check_fill_timing.py $(FILL_REPORTS)
+
+# A hold slack of -0.010 ns with the fill at the fast corner must fail.
+check-fill-timing-damaged: $(FILL_REPORTS)
+	mkdir -p $(BUILD)/fill_timing_damaged
+	sed -E 's/^(fast\tfunc\tgrounded\thold\t).*/\1-0.010/' $(FILL_CHECK_DIR)/fast_func.tsv \
+	  > $(BUILD)/fill_timing_damaged/fast_func.tsv
+	! cmp -s $(FILL_CHECK_DIR)/fast_func.tsv $(BUILD)/fill_timing_damaged/fast_func.tsv
+	status=0; $(PYTHON) scripts/check_fill_timing.py $(filter-out %/fast_func.tsv,$(FILL_REPORTS)) \
+	  $(BUILD)/fill_timing_damaged/fast_func.tsv || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the damaged report did not fail the check (exit $$status)"; exit 1; fi
+	@echo "the damaged report failed the check, as it must"
+
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of the routed chip and the project's own checks. make
 # builds the layout from the committed files first. A failing check does
 # not stop the others, and any failure fails the target.
 OWN_CHECKS = check-clock-tree check-latency check-signal-layers check-tm2-spacing \
-             check-utilization scan-flush xcheck
+             check-utilization check-fill-timing scan-flush xcheck
 OWN_CHECKS_DAMAGED = check-clock-tree-damaged check-latency-damaged check-signal-layers-damaged \
-                     check-tm2-spacing-damaged check-utilization-damaged scan-flush-damaged \
-                     xcheck-damaged
+                     check-tm2-spacing-damaged check-utilization-damaged check-fill-timing-damaged \
+                     scan-flush-damaged xcheck-damaged
 
 .PHONY: signoff signoff-record own-checks own-checks-damaged
 

@@ -70,12 +70,13 @@ def layer_region(spec):
 
 
 # ---------------------------------------------------------------- metal fill
-# The kit's script leaves its metal fill as arrays of cells. Their shapes
-# are copied flat into the top cell and the cells are deleted, so that the
-# chip holds no cell that its database lacks.
+# The kit's script leaves its metal fill as arrays of cells, and the routed
+# database's fill comes in as a cell of its own. Their shapes are copied
+# flat into the top cell and the cells are deleted, so that the chip holds
+# no cell that its database lacks.
 fill_cells = set()
 for inst in top.each_inst():
-    if inst.cell.name.endswith("_FILL_CELL"):
+    if inst.cell.name.endswith(("_FILL_CELL", "_DEF_FILL")):
         fill_cells.add(inst.cell_index)
 for layer in layout.layer_indexes():
     shapes = top.begin_shapes_rec(layer)

@@ -7,7 +7,9 @@
 # fast corner, the only misses of the whole sign-off. This stage reads the
 # routed database with the functional constraints at the slow and fast
 # corners, repairs hold on extracted parasitics with a margin, routes what
-# changed, and fills the rows again.
+# changed, and fills the rows again. The core's Metal2 to Metal5 fill then
+# goes into the database, so that every later check reads the same metal
+# as the GDS.
 
 set platform $::env(PLATFORM_DIR)
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -50,5 +52,17 @@ puts "routed hold, after repair:"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 report_checks -path_delay min -group_path_count 5 -format end
+
+# ---------------------------------------------------------------- metal fill
+# Squares of 2.0, 1.4 and 1.0 um, 0.43 um from wires, pins, obstructions
+# and each other (the kit asks 0.42 um). The kit's own fill keeps 3.1 um
+# from every wire, which left 800 um windows over the logic bands under
+# the 25 % density minimum.
+density_fill -rules $::env(METAL_FILL_RULES) -area $::env(CORE_AREA)
+set counts [dict create]
+foreach fill [[ord::get_db_block] getFills] {
+  dict incr counts [[$fill getTechLayer] getName]
+}
+puts "metal fill: $counts"
 
 write_db $::env(ECO_DB_OUT)
