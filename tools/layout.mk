@@ -61,8 +61,9 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 # seeing a new netlist, so a stage result older than any of its inputs is
 # removed first and the stage runs again, with every stage after it.
 FLOORPLAN_INPUTS = $(LAYOUT_CONFIG) flow/pad_ring.tcl flow/tracks.tcl flow/routing_layers.tcl \
-  flow/macro_rows.tcl flow/rows.tcl flow/scan_swap.tcl flow/pdn.tcl
-PLACE_INPUTS = $(LAYOUT_CONFIG) flow/scan_stitch.tcl
+  flow/macro_rows.tcl flow/rows.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/adc_delay.tcl \
+  flow/pdn.tcl
+PLACE_INPUTS = $(LAYOUT_CONFIG) flow/scan_stitch.tcl flow/lockup_place.tcl
 CTS_INPUTS   = $(LAYOUT_CONFIG) $(LAYOUT_SDC) flow/clock_trunk.tcl flow/clock_repair.tcl
 GRT_INPUTS   = $(LAYOUT_CONFIG) flow/route_capacity.tcl flow/route_antennas.tcl
 ROUTE_INPUTS = $(LAYOUT_CONFIG)
@@ -140,13 +141,15 @@ route: global-route
 ECO_SDC      ?= constraints/kcbf_func.sdc
 ROUTE_ECO_DB := $(LAYOUT_RESULTS)/5_4_route_eco.odb
 
-$(ROUTE_ECO_DB): $(LAYOUT_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl $(ECO_SDC)
+$(ROUTE_ECO_DB): $(LAYOUT_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/metal_fill.json $(ECO_SDC)
 	ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_SDC=$(ECO_SDC) \
+	  METAL_FILL_RULES=flow/metal_fill.json CORE_AREA='$(call CONFIG_VALUE,CORE_AREA)' \
 	  ECO_HOLD_MARGIN=$(call CONFIG_VALUE,ROUTE_HOLD_MARGIN) \
 	  DONT_USE_CELLS='$(call CONFIG_VALUE,DONT_USE_CELLS)' \
 	  FILL_CELLS='$(call CONFIG_VALUE,FILL_CELLS)' \
 	  $(LAYOUT_LAYPNR) flow/route_eco.tcl > $(LAYOUT_DIR)/route_eco.log 2>&1
 	grep -A1 "^routed hold" $(LAYOUT_DIR)/route_eco.log
+	grep "^metal fill" $(LAYOUT_DIR)/route_eco.log
 	cp $@ $(LAYOUT_RESULTS)/5_route.odb
 
 # ---------------------------------------------------------------- finish
@@ -170,24 +173,23 @@ finish: route $(SEAL_GDS_FILE)
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DEFS)/6_final.def
 	$(LAYOUT_MAKE) $(FINAL_GDS)
 
-# Metal fill comes from the kit's script. Its Activ and GatPoly step runs for
-# half an hour here and fills over the cells, so that step is left out and
-# device_fill.py fills those layers off the cells.
-METAL_FILL_GDS = $(LAYOUT_DIR)/metal_fill.gds
+# The core's Metal2 to Metal5 fill is in the routed database. The kit's
+# script fills the other layers and the pad ring; its Activ and GatPoly step
+# runs for half an hour here and fills over the cells, so that step is left
+# out and device_fill.py fills those layers off the cells.
+METAL_FILL_GDS   = $(LAYOUT_DIR)/metal_fill.gds
+CLIPPED_FILL_GDS = $(LAYOUT_DIR)/metal_fill_clipped.gds
 
-# The kit's metal fill keeps far from the wires, and metal_fill.py adds
-# smaller squares between them in the core.
-DEVICE_FILL_GDS = $(LAYOUT_DIR)/device_fill.gds
-
-$(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/device_fill.py flow/metal_fill.py
+$(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/device_fill.py flow/kit_fill_clip.py
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(METAL_FILL_GDS) \
 	  $< > $(LAYOUT_DIR)/metal_fill.log 2>&1
-	klayout -zz -r flow/device_fill.py -rd input_gds=$(METAL_FILL_GDS) -rd output_gds=$(DEVICE_FILL_GDS) \
+	klayout -zz -r flow/kit_fill_clip.py -rd input_gds=$(METAL_FILL_GDS) -rd output_gds=$(CLIPPED_FILL_GDS) \
+	  -rd core="$(call CONFIG_VALUE,CORE_AREA)" > $(LAYOUT_DIR)/kit_fill_clip.log 2>&1 \
+	  || { cat $(LAYOUT_DIR)/kit_fill_clip.log; exit 1; }
+	cat $(LAYOUT_DIR)/kit_fill_clip.log
+	klayout -zz -r flow/device_fill.py -rd input_gds=$(CLIPPED_FILL_GDS) -rd output_gds=$@ \
 	  > $(LAYOUT_DIR)/device_fill.log 2>&1
 	tail -3 $(LAYOUT_DIR)/device_fill.log
-	klayout -zz -r flow/metal_fill.py -rd input_gds=$(DEVICE_FILL_GDS) -rd output_gds=$@ \
-	  -rd core="$(call CONFIG_VALUE,CORE_AREA)" > $(LAYOUT_DIR)/core_fill.log 2>&1
-	tail -5 $(LAYOUT_DIR)/core_fill.log
 
 redo-floorplan:
 	$(ORFS) clean_floorplan clean_place
@@ -292,3 +294,20 @@ $(CLOCK_CHECK_DIR)/%.tsv: $(LAYOUT_RESULTS)/6_final.odb flow/clock_report.tcl $(
 	mkdir -p $(@D)
 	CLOCK_CORNER=$* CLOCK_DB=$< CLOCK_SDC=$(CLOCK_SDC) CLOCK_REPORT=$@ \
 	  $(LAYOUT_LAYPNR) flow/clock_report.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+
+# ---------------------------------------------------------------- fill timing
+# Slack of the final layout with the fill left out of the extraction and
+# with it on a grounded net, one session a corner and mode.
+FILL_CHECK_DIR ?= $(BUILD)/fill_timing
+FILL_REPORTS    = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(FILL_CHECK_DIR)/$(corner)_$(mode).tsv))
+
+.PHONY: fill-timing
+
+fill-timing: $(FILL_REPORTS)
+
+$(FILL_CHECK_DIR)/%.tsv: $(LAYOUT_RESULTS)/6_final.odb flow/fill_timing.tcl constraints/kcbf_func.sdc \
+                         constraints/kcbf_shift.sdc
+	mkdir -p $(@D)
+	FILL_CORNER=$(word 1,$(subst _, ,$*)) FILL_MODE=$(word 2,$(subst _, ,$*)) FILL_DB=$< \
+	  FILL_SDC=constraints/kcbf_$(word 2,$(subst _, ,$*)).sdc FILL_REPORT=$@ \
+	  $(LAYOUT_LAYPNR) flow/fill_timing.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
