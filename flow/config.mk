@@ -93,19 +93,23 @@ export GPL_TIMING_DRIVEN = 0
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS                   = 4
+export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_FLOW_DIR)/lockup_place.tcl
 
 # ============================================================================
 # Clock tree
 # ============================================================================
 
 # The trunk is placed by hand on the sites that the floorplan holds. The
-# tree below each gate keeps to the cells' fanout limit of 8.
+# tree below each gate keeps to the cells' fanout limit of 8. With buffers
+# at most 200 um apart the fit tree, whose registers lie on both sides of
+# a macro row, took 14 levels and 1.8 ns, and the qclk tree above it up to
+# 2.8 ns. At 400 um they took 8 levels and 1.25 ns, and 1.9 ns.
 export CLOCK_TRUNK_CELL  = sg13g2_buf_16
 export CLOCK_BRANCH_CELL = sg13g2_buf_8
 export PRE_CTS_TCL       = $(LAYOUT_FLOW_DIR)/clock_trunk.tcl
 
 export CTS_CLUSTER_SIZE  = 8
-export CTS_BUF_DISTANCE  = 200
+export CTS_BUF_DISTANCE  = 400
 export CTS_MAX_SKEW      = 0.3
 
 # Delay cells that bring the trees of the three gates level, largest first
