@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload +verilator+quiet",
       "+test=clocks +verilator+quiet",
-      "+test=resets +seed=1 +verilator+quiet",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+3 +verilator+quiet",
       "+test=ring +verilator+quiet",
       "+test=errors +verilator+quiet",
       "+test=shared +verilator+quiet",

@@ -131,7 +131,11 @@ TIMEOUT the chip answers BUSY until the late answer has arrived, and
 discards it.
 
 Accesses to the ring interface's own registers (``0xFFx``) are served in
-rclk and never time out.
+rclk and never time out. A write to ``CORE_RESET`` takes effect at the rclk
+edge that takes its last WDATA nibble. The frame that clears the bit can
+start in the next cycle at the earliest, so a core reset lasts at least 13
+rclk cycles. The Kangasala-CBF datasheet (section 3.1) gives what the core
+reset clears and how long after it core accesses are answered RESET.
 
 3. Register map
 ===============

@@ -137,7 +137,7 @@ The table below lists the resets and what each clears.
 Reset                        Clears                                 Minimum length
 ===========================  =====================================  ==========================
 ``rst_n`` low                every register of the chip             1 us while bclk and rclk run
-Core reset bit (ring)        bclk, hclk and qclk logic              8 rclk cycles (800 ns)
+Core reset bit (ring)        bclk, hclk and qclk logic              13 rclk cycles (1.3 us)
 ===========================  =====================================  ==========================
 
 ``rst_n`` asserts asynchronously. Its release is synchronized by two
@@ -150,13 +150,30 @@ it is 1, the bclk reset synchronizer is held in reset, so the bclk, hclk and
 qclk logic is reset while the ring interface keeps running. The ring
 interface keeps answering accesses to its own registers. Every access to
 the core while the core reset bit is set, and for 16 rclk cycles after it is
-cleared, is answered with status ``RESET`` and is not passed on. Those 16
-cycles cover the bclk synchronizer, the first qclk pulse and the
-synchronizers of the handshake.
+cleared, is answered with status ``RESET`` and is not passed on.
 
-The minimum lengths hold when bclk runs. Without bclk the core reset takes
-effect when bclk returns, since the synchronizer is cleared asynchronously
-and released by bclk.
+The bit is written at the rclk edge that takes the last WDATA nibble of a
+frame (section 7.2). Since ``ring_fin`` inside a frame starts a new one
+(Kangasala-CBF interface, section 2.1), the frame that writes the bit back
+can start in the next cycle, and its own last WDATA nibble comes 13 cycles
+after that of the first. No core reset is shorter than 13 rclk cycles,
+which is therefore its minimum length. It is long enough for every stage
+that the core reset clears. The bclk synchronizer and the bclk, hclk and
+qclk registers behind it are cleared asynchronously when the bit is set.
+The request toggle is cleared at the next rclk edge, and the acknowledge
+synchronizer holds the cleared acknowledge two edges later.
+
+The 16 cycles after the clear cover the release. The bclk synchronizer
+releases at the second bclk edge, qclk first rises at the fourth edge after
+that (section 2.2), and the request synchronizer in qclk then holds the
+cleared request toggle. At a bclk period of 10 ns this takes about 60 ns,
+so the first access after the 16 cycles finds both sides of the handshake
+idle.
+
+The minimum lengths hold when bclk runs. Without bclk the core logic is
+still cleared at once, since the synchronizer is cleared asynchronously.
+It is released at the second bclk edge after the clear or after bclk
+returns, whichever comes later.
 
 3.2 State after reset
 ---------------------

@@ -108,7 +108,7 @@ reason = "the chip reset pin; its release enters a two-register synchronizer in 
 scheme = "reset"
 from   = ["u_core.u_ring.core_reset"]
 modes  = ["func"]
-reason = "CORE_RESET from the ring, asserted for at least 8 rclk cycles, joins rst_n ahead of the bclk reset synchronizer"
+reason = "CORE_RESET from the ring, asserted for at least 13 rclk cycles, joins rst_n ahead of the bclk reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

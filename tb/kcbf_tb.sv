@@ -77,8 +77,8 @@ module kcbf_tb;
   logic        adc_rev      = 1'b0;
   logic        trig_capture = 1'b0;
   logic        trig_excite  = 1'b0;
-  logic        rst_n        = 1'b0;
-  logic        test_mode    = 1'b0;
+  logic        rst_n        = 1'b1;
+  logic        test_mode    = 1'b1;
   logic        scan_en      = 1'b0;
   logic [3:0]  scan_in      = '0;
   logic [3:0]  master_din   = '0;
@@ -1761,17 +1761,82 @@ module kcbf_tb;
     end
   endtask
 
-  // Core reset of `length` rclk cycles (13 at least) made by two cut frames,
-  // then a read of the core whose WDATA arrives `gap` cycles after the clear.
-  task automatic core_reset_short(input int length, input int gap, output logic [3:0] status);
-    logic [167:0] frames [$];
-    int           lengths [$];
-    logic [31:0]  rdata;
+  // Frames of a core reset of `length` rclk cycles: a core write of
+  // FIT_P_INIT cut short by frame 1, which sets the bit, frame 2, which
+  // clears it, and a read of FIT_P_INIT taken `gap` cycles after the clear.
+  function automatic void core_reset_frames(input int length, input int gap,
+                                            output logic [167:0] frames [$], output int lengths [$]);
+    logic [31:0] lead = reset_value(ADDR_FIT_P_INIT, lanes) ^ $urandom_range(1, 'hFFFF);
+    frames.delete();
+    frames.push_back(frame_build(dut_hop(), CMD_WRITE, ADDR_FIT_P_INIT, lead));
     frames.push_back(frame_build(dut_hop(), CMD_WRITE, ADDR_CORE_RESET, 32'h1));
     frames.push_back(frame_build(dut_hop(), CMD_WRITE, ADDR_CORE_RESET, 32'h0));
-    frames.push_back(frame_build(dut_hop(), CMD_READ, ADDR_ID, 32'h0));
-    lengths = '{length, gap, FRAME_NIBBLES};
-    ring_cut_frames(frames, lengths, 0, status, rdata);
+    frames.push_back(frame_build(dut_hop(), CMD_READ, ADDR_FIT_P_INIT, 32'h0));
+    lengths = '{CORE_RESET_CYCLES, length, gap, FRAME_NIBBLES};
+  endfunction
+
+  task automatic core_reset_cut(input int length, input int gap, output logic [3:0] status,
+                                output logic [31:0] rdata);
+    logic [167:0] frames [$];
+    int           lengths [$];
+    core_reset_frames(length, gap, frames, lengths);
+    ring_cut_frames(frames, lengths, 1, status, rdata);
+  endtask
+
+  // Inside the window the read is refused. After it the read must return
+  // the reset value, since the core reset undid the write before it.
+  function automatic void expect_window_read(input int gap, input logic [3:0] status, input logic [31:0] rdata,
+                                             input string what);
+    logic [31:0] expected = reset_value(ADDR_FIT_P_INIT, lanes);
+    if (gap <= RESET_WINDOW)
+      check(status == ST_RESET && rdata == 32'h0,
+            $sformatf("%s read %0d rclk cycles after the clear answered %s with %h, expected RESET",
+                      what, gap, status_name(status), rdata));
+    else
+      check(status == ST_OK && rdata == expected,
+            $sformatf("%s read %0d rclk cycles after the clear answered %s with %h, expected OK with %h",
+                      what, gap, status_name(status), rdata, expected));
+  endfunction
+
+  // Registers that resume_traffic writes, and the reset bit itself
+  task automatic expect_core_cleared(input logic [31:0] ring_timeouts, input string what);
+    logic [11:0] addresses [$];
+    addresses = '{ADDR_FIR_COEF, ADDR_CTRL, ADDR_STATUS, ADDR_CORE_RESET};
+    foreach (addresses[i]) reg_expect(addresses[i], reset_value(addresses[i], lanes), what);
+    reg_expect(ADDR_RING_TIMEOUTS, ring_timeouts, what);
+  endtask
+
+  // Feedback and markers again after a reset, without the table writes
+  task automatic resume_traffic();
+    setup_feedback();
+    source  = SRC_SYNTH;
+    pattern = PAT_NOISE;
+    start_markers();
+    wait_aligned();
+  endtask
+
+  // A core read with bclk stopped is answered TIMEOUT and counted in
+  // RING_TIMEOUTS, which only rst_n clears. bclk comes back 25 ns after an
+  // rclk edge and the late answer follows.
+  task automatic ring_timeout();
+    logic [3:0]  status;
+    logic [31:0] rdata;
+    @(negedge bclk);
+    bclk_stop = 1;
+    ring_read(dut_hop(), ADDR_ID, rdata, status);
+    check(status == ST_TIMEOUT, $sformatf("read with bclk stopped answered %s", status_name(status)));
+    @(posedge rclk);
+    #(25.0);
+    bclk_stop = 0;
+    wait_rclk(4);
+  endtask
+
+  // Returns 1 ns after the chip has taken rclk edge e.
+  task automatic wait_redge(input longint e);
+    while (redge < e) begin
+      @(posedge rclk);
+      #(1.0);
+    end
   endtask
 
   // Clears the core reset bit and reads the core `gap` cycles later.
@@ -1795,6 +1860,113 @@ module kcbf_tb;
     ring_cut_frames(frames, lengths, 0, status, rdata);
   endtask
 
+  // Random configuration, table words, excitations and a capture, so that
+  // the seed picks the state that a core reset starts from. The DAC is not
+  // compared meanwhile, since the model follows tap 0 and the table only.
+  task automatic randomize_core();
+    logic [31:0] mask;
+    dac_check_on = 0;
+    source       = SRC_SYNTH;
+    pattern      = PAT_NOISE;
+    start_markers();
+    for (int a = ADDR_CTRL; a < ADDR_MODE_TABLE + SLOTS; a++) begin
+      mask = rw_mask(a[11:0]);
+      if (mask != 0 && a != ADDR_CAPTURE_INTERVAL) reg_write(a[11:0], $urandom() & mask);
+    end
+    reg_write(ADDR_CAPTURE_INTERVAL, $urandom_range(16, 64));
+    repeat (8) reg_write(12'(ADDR_OFFSET_TABLE + $urandom_range(0, BUNCHES - 1)), $urandom() & 32'h3FFF);
+    wait_turns(2);
+    pulse_capture_trigger();
+    pulse_excite_trigger();
+    wait_turns($urandom_range(1, 20));
+  endtask
+
+  // Core reset of minimum length while the write before it crosses to qclk.
+  // At the normal bclk rate that handshake ends a few rclk cycles after the
+  // write is taken, long before the ring can set the bit 13 cycles later.
+  // So bclk stops before the write is taken and comes back 25 ns after edge
+  // `offset` counted from it, which places the crossing in any chosen cycle
+  // before or inside the core reset.
+  task automatic core_reset_handshake(input int offset, inout int cleared);
+    logic [167:0] frames [$];
+    int           lengths [$];
+    logic [3:0]   status;
+    logic [31:0]  rdata;
+    logic [13:0]  held;
+    longint       request_edge;
+    longint       set_edge;
+    string        what = $sformatf("bclk back %0d cycles after the write:", offset);
+
+    core_reset_frames(CORE_RESET_CYCLES, RESET_WINDOW + 1, frames, lengths);
+    @(negedge bclk);
+    bclk_stop = 1;
+    ring_lock();
+    frame_edges.delete();
+    fork
+      ring_exchange(frames, lengths, 1, -1, 0, 1, status, rdata);
+      begin
+        wait (frame_edges.size() == frames.size());
+        request_edge = dut_sample_edge(POS_WAIT - 1, 0);
+        set_edge     = dut_sample_edge(POS_WAIT - 1, 1);
+        fork
+          begin
+            wait_redge(request_edge + offset);
+            #(24.0);
+            bclk_stop = 0;
+          end
+
+          // without bclk the DAC register is cleared at once
+          if (offset >= CORE_RESET_CYCLES) begin
+            wait_redge(set_edge - 1);
+            held = dac_data;
+            wait_redge(set_edge);
+            #(9.0);
+            check(dac_data === 14'h0, $sformatf("%s DAC %h with bclk stopped in the core reset", what, dac_data));
+            if (held != 14'h0) cleared++;
+          end
+        join
+      end
+    join
+    ring_unlock();
+    wait_rclk(4);
+    dac_force_zero = 0;
+
+    expect_window_read(RESET_WINDOW + 1, status, rdata, what);
+    expect_core_cleared(0, what);
+  endtask
+
+  // rst_n at its minimum length falls `offset` cycles into a core reset of
+  // minimum length, at a random point of the cycle, and clears the bit. The
+  // time-out counted before shows that rst_n acted and not the clear frame.
+  task automatic core_reset_with_rst_n(input int offset);
+    logic [167:0] frames [$];
+    int           lengths [$];
+    logic [3:0]   status;
+    logic [31:0]  rdata;
+    string        what = $sformatf("rst_n %0d cycles into the core reset:", offset);
+
+    ring_timeout();
+    core_reset_frames(CORE_RESET_CYCLES, RESET_WINDOW + 1, frames, lengths);
+    ring_lock();
+    frame_edges.delete();
+    fork
+      ring_exchange(frames, lengths, 1, -1, 1, 1, status, rdata);
+      begin
+        wait (frame_edges.size() == frames.size());
+        wait_redge(dut_sample_edge(POS_WAIT - 1, 1) + offset);
+        #($urandom_range(0, 98) * 1.0);
+        chip_reset(1000.0);
+      end
+    join
+    ring_unlock();
+
+    // no RESET window after rst_n
+    ring_read(dut_hop(), ADDR_FIT_P_INIT, rdata, status);
+    check(status == ST_OK && rdata == reset_value(ADDR_FIT_P_INIT, lanes),
+          $sformatf("%s first access answered %s with %h", what, status_name(status), rdata));
+    expect_core_cleared(0, what);
+  endtask
+
   task automatic test_resets();
     logic [3:0]  status;
     logic [31:0] data;
@@ -1802,6 +1974,7 @@ module kcbf_tb;
     bit          reached;
     int          first_ok = -1;
     int          gaps [$] = '{13, 15, 16, 17, 18, 22};
+    int          cleared  = 0;
 
     note($sformatf("seed %0d", seed));
     read_lanes();
@@ -1836,17 +2009,43 @@ module kcbf_tb;
     start_traffic();
     wait_turns(3);
 
-    // Core reset in mid-traffic, as short as the ring can make it: the frame
-    // that clears the bit starts right after the WDATA of the frame that sets
-    // it, 13 rclk cycles later. A read follows 13 cycles after the clear.
-    wait_turns($urandom_range(2, 40));
-    core_reset_short(13, 13, status);
-    check(status == ST_RESET, $sformatf("access 13 rclk cycles after the core reset answered %s", status_name(status)));
-    ring_read(dut_hop(), ADDR_ID, data, status);
-    check(status == ST_OK && data == CHIP_ID,
-          $sformatf("access after the core reset window answered %s with %h", status_name(status), data));
-    expect_reset_values(0, 0, "after a core reset of 13 rclk cycles:");
+    // Core reset of minimum length in mid-traffic, with the read taken in
+    // each cycle from the first after the clear to the first after the window
+    for (int gap = CORE_RESET_CYCLES; gap <= RESET_WINDOW + 1; gap++) begin
+      wait_turns($urandom_range(2, 40));
+      core_reset_cut(CORE_RESET_CYCLES, gap, status, data);
+      expect_window_read(gap, status, data, "core reset of minimum length in mid-traffic:");
+      if (gap == CORE_RESET_CYCLES) begin
+        ring_read(dut_hop(), ADDR_ID, data, status);
+        check(status == ST_OK && data == CHIP_ID,
+              $sformatf("access after the core reset window answered %s with %h", status_name(status), data));
+        expect_reset_values(0, 0, "after a core reset of minimum length:");
+      end
+      start_traffic();
+    end
+    wait_turns(3);
+
+    // core reset of minimum length from a random state
+    randomize_core();
+    core_reset_cut(CORE_RESET_CYCLES, RESET_WINDOW + 1, status, data);
+    expect_window_read(RESET_WINDOW + 1, status, data, "core reset from a random state:");
+    expect_reset_values(1, 0, "after a core reset of minimum length from a random state:");
     start_traffic();
+    wait_turns(3);
+
+    // core reset of minimum length against every cycle of the handshake
+    for (int offset = 0; offset <= 2 * CORE_RESET_CYCLES + 1; offset++) begin
+      core_reset_handshake(offset, cleared);
+      resume_traffic();
+    end
+    note($sformatf("handshake sweep: DAC cleared without bclk in %0d of %0d trials", cleared, CORE_RESET_CYCLES + 2));
+    check(cleared > 0, "the DAC word was 0 before every core reset without bclk, so its clearing is not shown");
+
+    // rst_n of minimum length in every cycle of a core reset of minimum length
+    for (int offset = 0; offset < CORE_RESET_CYCLES; offset++) begin
+      core_reset_with_rst_n(offset);
+      resume_traffic();
+    end
     wait_turns(3);
 
     // accesses while the core reset is set, and the 16-cycle window after it
@@ -2541,7 +2740,7 @@ module kcbf_tb;
       "workload":            return 2500.0;
       "silent_then_growing": return 2500.0;
       "markers":             return 1200.0;
-      "resets":              return 3500.0;
+      "resets":              return 7500.0;
       "errors":              return 4000.0;
       "shared":              return 4000.0;
       "ring":                return 1500.0;
@@ -2580,7 +2779,15 @@ module kcbf_tb;
     string names [$];
     string name = "";
 
-    #1;
+    // rst_n falls before the first clock edge with test_mode high, where it
+    // drives the bclk and rclk reset nets directly. A two-state simulator
+    // started from random values then sees a falling edge on every reset
+    // net, while the output of a reset synchronizer may start at 0 and
+    // never fall.
+    #(0.5);
+    rst_n = 1'b0;
+    #(0.5);
+    test_mode = 1'b0;
     for (int i = 0; i <= test_list.len(); i++) begin
       if (i == test_list.len() || test_list[i] == ",") begin
         if (name.len() > 0) names.push_back(name);
@@ -2597,9 +2804,7 @@ module kcbf_tb;
         watchdog_us = 50.0;
         foreach (names[i]) watchdog_us += test_budget_us(names[i]);
       end
-      // The chip is reset twice at power-up. Registers on hclk and qclk see
-      // no clock edge during a reset, and a two-state simulator clears them
-      // only on an edge of the synchronized reset, which the second gives.
+      // first reset, then the second that the tests start from
       rst_n = 1'b0;
       #(1000.0);
       @(posedge bclk);

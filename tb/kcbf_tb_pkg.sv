@@ -73,6 +73,12 @@ package kcbf_tb_pkg;
   localparam int         POS_RDATA     = 33;
   localparam int         POS_STATUS    = 41;
 
+  // A core access is taken with the last WDATA nibble, and the next frame
+  // can start in the cycle after it, so two writes of CORE_RESET are at
+  // least POS_WAIT cycles apart.
+  localparam int         CORE_RESET_CYCLES = POS_WAIT;
+  localparam int         RESET_WINDOW      = 16;
+
   localparam logic [3:0] CMD_READ  = 4'h1;
   localparam logic [3:0] CMD_WRITE = 4'h2;
 
