@@ -75,9 +75,13 @@ export TAPCELL_TCL        = $(LAYOUT_FLOW_DIR)/rows.tcl
 export POST_FLOORPLAN_TCL = $(LAYOUT_FLOW_DIR)/post_floorplan.tcl
 
 # Delay cells on each ADC pin, which move the sampling edge towards the
-# middle of the ADC's valid window at every corner
+# middle of the ADC's valid window at every corner. With six cells run 10
+# left 0.78 ns of setup and 3.23 ns of hold at the slow corner and 2.72 and
+# 2.48 ns at the fast one. Each cell takes about 0.64 ns from hold and
+# gives it to setup at the slow corner, 0.28 ns at the fast one, so four
+# cells leave about 2 ns on each side at every corner.
 export ADC_DELAY_CELL   = sg13g2_dlygate4sd3_1
-export ADC_DELAY_STAGES = 6
+export ADC_DELAY_STAGES = 4
 export PDN_TCL            = $(LAYOUT_FLOW_DIR)/pdn.tcl
 
 # ============================================================================
