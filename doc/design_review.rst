@@ -77,7 +77,28 @@ S6     The effect of a bunch's enable bit was not       medium    Two bits: ``FB
        disagree.                                                  still measured, applied in ``kcbf_drive``.
 =====  ===============================================  ========  ===============================================  ================================
 
-3. Other findings adopted
+3. Findings of the layout runs
+==============================
+
+The sign-off of the routed layout found the cases below. Their fixes
+change the plan, and the specification and the layout scripts follow
+them.
+
+=====  ===============================================  ========  ===============================================  ================================
+No.    Failing case                                     Severity  Fix                                              Covered by
+=====  ===============================================  ========  ===============================================  ================================
+L1     ADC registers on the falling edge sample 0.6 ns  high      The ADC registers take the rising edge that      sign-off timing of the ADC
+       after the data become valid at the fast                    ends the word's cycle, behind six delay cells    ports, ``make pads``
+       corner (setup +0.118 ns in sign-off), and the              on each ADC pin, which track the tree over the
+       3.5 ns insertion target keeps their branch                 corners. Latency at the pins is unchanged.
+       from moving later.
+L2     Scan chains of 1,056 to 1,140 flops, because a   low       The ring registers shift first, inside the       ``make check-placement``,
+       chain that would end on a ring register took               first chain, and the four chains are cut to      ``make scan-flush``
+       the rest of them, so shift time followed the               equal length.
+       longest.
+=====  ===============================================  ========  ===============================================  ================================
+
+4. Other findings adopted
 =========================
 
 The findings below were adopted without a dedicated run.
@@ -89,8 +110,6 @@ The findings below were adopted without a dedicated run.
   block.
 * A trigger during a capture is ignored and counted, and a capture due
   while its RAM is held is skipped and counted as an overrun.
-* The ADC registers sample on the falling edge, which the input pad delays
-  by about 0.55 ns more than the rising edge.
 * The phase counter is cleared synchronously by ``test_mode``, so it stays
   in a scan chain.
 

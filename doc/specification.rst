@@ -38,8 +38,9 @@ Figure                             Condition                       Target
 =================================  ==============================  ==========
 Bunch clock                        slow corner, 1.08 V, 125 C      100 MHz
 ADC pins to DAC pins               slow corner                     <= 10 bclk
-Transform of one capture           ``NUM_LANES`` = 4               11,264 hclk
-Capture interval                   ``NUM_LANES`` = 4               160 turns
+Transform of one capture           ``NUM_LANES`` = 2               22,528 hclk
+Capture interval                   ``NUM_LANES`` = 2               320 turns
+ADC sampling margin, each side     every corner                    1.0 ns
 Insertion delay, bclk pad to sink  slow corner                     3.5 ns
 Skew within a domain               every corner                    0.6 ns
 Skew across a crossing             bclk, hclk, qclk                0.8 ns
@@ -49,9 +50,12 @@ Static IR drop                     each rail                       3 %
 1.2 RTL freeze
 --------------
 
-The RTL is frozen at commit 9389525, the last change that a sign-off
-report called for. From then on an RTL change needs a reason from a
+The RTL was frozen at commit 9389525, the last change that a sign-off
+report had called for. From then on an RTL change needs a reason from a
 report, a review or a failing test, and its commit names that reason.
+One change followed, at commit f3a6172. The sign-off's setup report of
+run 7 showed the ADC inputs 0.118 ns from failing at the fast corner, and
+the ADC registers moved from the falling edge to the rising edge (4.1).
 
 2. Clocking
 ===========
@@ -194,15 +198,15 @@ published valid bits are 0.
 ---------------
 
 ``adc_data`` is a 12-bit two's complement sample. ``adc_rev`` is high with
-the sample of bunch 0 of every turn. Both are registered on the falling
-bclk edge by the ADC registers beside the west pads. In the following
-description the rising bclk edge after the ADC launched sample n is edge 0.
+the sample of bunch 0 of every turn. Both are registered by the ADC
+registers on the rising bclk edge that ends the sample's cycle. In the
+following description the rising bclk edge after the ADC launched sample n
+is edge 0.
 
 =====  =====================================================================
 Edge   Action
 =====  =====================================================================
-0.5    ADC registers load the sample and the marker (falling edge)
-1      the sample is retimed to the rising edge
+1      ADC registers load the sample and the marker
 2      x = sat12(adc - offset) is registered, with the bunch's table bits
 3      the tap-0 product c0 * x is registered
 4      the filter sum y = c0 * x + (taps 1 to 7) is registered
@@ -210,6 +214,15 @@ Edge   Action
 6      the DAC register loads the word
 6.5    the DAC samples it on the rising edge of ``dac_clk``
 =====  =====================================================================
+
+The ADC data are valid from 5.0 ns to 12.0 ns after the rising edge of
+``bclk`` at the pins. The edge that ends the cycle reaches the registers
+about 2.2 ns after the pin at the slow corner and about 1.0 ns after it at
+the fast corner. Delay cells in each ADC input, which slow down over
+the corners as the clock tree does, bring the data to the registers late
+enough that this edge falls near the middle of the valid window at every
+corner. The falling edge would sample 0.6 ns after the window opens at the
+fast corner, and the 3.5 ns insertion target keeps it from coming later.
 
 sat12 clamps to the range -2048 to 2047. The same value x feeds tap 0, the
 history write-back and the capture.
@@ -352,7 +365,7 @@ complement. While the counter is not ALIGNED, d is 0.
 
 The DAC register loads at edge 6 and the DAC samples at edge 6.5, plus the
 delay of ``dac_clk`` at the pins. The bench figure ``latency_cycles`` is
-6.5. At the pins the slow-corner ``dac_clk`` delay of about 9.7 ns adds
+6.5. At the pins the slow-corner ``dac_clk`` delay of about 9.4 ns adds
 about one cycle, within the limit of 10 bclk cycles.
 
 5. Capture and transform
@@ -553,10 +566,13 @@ The design has full scan with four chains, ``scan_in[3:0]`` to
 chains are stitched by location after a first global placement. In shift
 mode (``test_mode`` = 1, ``scan_en`` = 1) every clock gate is open and the
 ring clock mux selects bclk, so every register shifts on bclk at 25 MHz. A
-chain is ordered by clock domain, with a lockup latch after each rising-edge
-domain, and never ends on the first stage of a synchronizer or on a ring
-register, which runs on rclk in operation. The chains hold 1,056, 1,056,
-1,140 and 973 flops. In the RTL ``scan_out`` is driven low.
+chain is ordered by clock domain, with a lockup latch where it passes from
+one clock tree to another, placed beside the flop whose clock it takes.
+The ring registers shift first, inside the first chain, so that no chain
+ends on a ring register, which runs on rclk in operation. No chain ends on
+the first stage of a synchronizer. The 4,212 flops are cut into four
+chains of 1,053, and a shift takes 1,053 cycles. In the RTL ``scan_out``
+is driven low.
 
 9. Memories
 ===========

@@ -560,7 +560,7 @@ def document(args, layout, pads, die, pairs, ties, library, templates, load, fig
     text.append("")
     text.append(paragraph(
         "The functional constraints hold ``test_mode`` and ``scan_en`` low. The ADC data "
-        "is stable from 5.0 to 12.0 ns after ``bclk`` rises and is taken on the falling "
+        "is stable from 5.0 to 12.0 ns after ``bclk`` rises and is taken on the rising "
         "edge. The triggers and ``rst_n`` are bounded by one bclk period into their "
         "synchronizers, and their hold is not checked. The slacks of every interface are "
         "listed below."))
