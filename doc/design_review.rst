@@ -80,9 +80,9 @@ S6     The effect of a bunch's enable bit was not       medium    Two bits: ``FB
 3. Findings of the layout runs
 ==============================
 
-The sign-off of the routed layout found the cases below. Their fixes
-change the plan, and the specification and the layout scripts follow
-them.
+The sign-off of the routed layout and the bench found the cases below.
+Their fixes change the plan, and the specification, the bench and the
+layout scripts follow them.
 
 =====  ===============================================  ========  ===============================================  ================================
 No.    Failing case                                     Severity  Fix                                              Covered by
@@ -96,6 +96,11 @@ L2     Scan chains of 1,056 to 1,140 flops, because a   low       The ring regis
        chain that would end on a ring register took               first chain, and the four chains are cut to      ``make scan-flush``
        the rest of them, so shift time followed the               equal length.
        longest.
+L3     The core reset's stated minimum of 8 rclk        medium    The minimum is 13 rclk cycles, the shortest the  ``resets``
+       cycles cannot occur, since the ring clears the             ring can make, and the bench tests exactly 13
+       bit with the next frame, 13 cycles later at the            alone, with ``rst_n``, from a random start and
+       earliest, so the stated length was never                   on every cycle of a handshake.
+       tested.
 =====  ===============================================  ========  ===============================================  ================================
 
 4. Other findings adopted

@@ -11,12 +11,55 @@ Kangasala-CBF integration notes
 
 Kangasala-CBF is delivered as a complete chip with its pad ring, so it is
 integrated on a board and in the ring's chain of three chips, not in a
-larger die. The hand-off holds the GDS, the constraints of both modes, the
-pad list of the Kangasala-CBF interface document and the run records. The
-views are rebuilt from the repository by make, never taken from a
-committed database.
+larger die. Release 1.0 hands over the filled GDS, the constraints of both
+modes, the pad list (Kangasala-CBF pad list), the run records and the
+views of section 9. The views are rebuilt from the repository by
+``make views``, never taken from a committed database. Figures in these
+notes come from run 11, the release layout, unless another run is named.
 
-2. Modes and constraints
+2. Supplies
+===========
+
+The core runs from VDD and VSS at 1.2 V, the pad ring from IOVDD and IOVSS
+at 3.3 V. Each side of the die carries one core supply pair, and the I/O
+supply pairs are listed below by side.
+
+=====  ================  ================  ==========================================
+Side   Core pads         I/O pads          Serves
+=====  ================  ================  ==========================================
+West   VDD, VSS          IOVDD, IOVSS      ADC inputs and bclk
+East   VDD, VSS          2 x IOVDD, IOVSS  the 15 DAC outputs (30 mA), split in two
+North  VDD, VSS          IOVDD, IOVSS      triggers and the ring
+South  VDD, VSS          IOVDD, IOVSS      reset, test and scan pins
+=====  ================  ================  ==========================================
+
+The core supply ring joins the four core pairs, and a mesh on TopMetal1
+and TopMetal2 feeds the cells and the SRAMs (datasheet, section 12.1). The
+chip draws about 90.1 mW at the typical corner with the bench's
+activity, of which 50.4 mW in the pads. The static IR drop is 0.24 %
+of the core supply, against a limit of 3 %.
+
+3. Reset sequence
+=================
+
+The resets and their minimum lengths are listed below (datasheet,
+section 3.1).
+
+==================  =====================================  ==================================
+Reset               Clears                                 Minimum length
+==================  =====================================  ==================================
+``rst_n`` low       every register of the chip             1 us, with bclk and rclk running
+``CORE_RESET`` = 1  bclk, hclk and qclk logic              13 rclk cycles (1.3 us)
+==================  =====================================  ==================================
+
+At power-up ``rst_n`` is held low until both supplies and both clocks are
+stable, then for at least 1 us more. The core reset is written over the
+ring and cleared by the next frame, which cannot come sooner than 13 rclk
+cycles later. Core accesses are answered ``RESET`` while it is set and for
+16 rclk cycles after it is cleared. Software then writes the
+configuration and the offset table as in section 8.
+
+4. Modes and constraints
 ========================
 
 The chip has two timing modes. The table below names the constraint file
@@ -34,25 +77,75 @@ shift  ``constraints/kcbf_shift.sdc``   ``test_mode`` = 1, ``scan_en`` = 1
 clock and the resets in their functional position, and gives the clocks
 their planned insertion delay until the clock tree is built.
 
+A tester holds ``test_mode`` and ``scan_en`` high to shift, and shifts on
+bclk at 25 MHz with 10 ns budgets at the scan pins. ``test_mode`` opens
+every clock gate, sends bclk through the ring clock mux and passes
+``rst_n`` around the reset synchronizers. The ring clock mux is not free
+of glitches, so ``test_mode`` must change while bclk and rclk are low.
+The four chains hold 1,053 flops each, so a load or unload takes 1,053
+cycles. A capture lowers ``scan_en`` for one bclk pulse. After test the
+tester lowers ``scan_en`` and ``test_mode`` and applies ``rst_n``, since
+the registers hold scan data.
+
 Every output is loaded with 10 pF. The output pads' own Liberty limits lie
 below that load, and sign-off holds their outside pins to the range of
 their tables instead.
 
-3. Board
+5. Clocks
+=========
+
+bclk enters at the west pad, runs through a trunk of three strong buffers
+to the three clock gates at the core centre, and fans out below each gate
+in a tree with a fanout of at most 8. The figures below are those of the
+release layout at the slow corner, where the insertion delay is largest,
+and the largest skew over the three corners.
+
+==================================  ============  ============
+Figure                              Measured      Target
+==================================  ============  ============
+Insertion delay, bclk pad to sink   2.228 ns      3.5 ns
+Skew within a domain                0.101 ns      0.6 ns
+Skew across a crossing (bound)      0.155 ns      0.8 ns
+``dac_clk`` pin after falling bclk  9.27 ns       none
+==================================  ============  ============
+
+``dac_clk`` is bclk inverted and delayed on the chip, and the DAC registers
+share its clock branch. ``rclk_out`` is the ring clock after the ring clock
+mux. hclk and qclk are gated copies of bclk (one pulse in two and one in
+four) and never leave the chip.
+
+6. Floorplan
+============
+
+The picture below shows the routed release layout. The macro rows are,
+from south to north: ``u_cap_ram[0:1]``, then ``u_offset_ram`` and
+``u_hist_ram[0]``, then ``u_hist_ram[1:2]``, then ``u_fit_ram[0:1]``
+along the north edge (datasheet, section 11.2). The logic bands lie
+between the rows, and the pad ring with its bond pads surrounds the core.
+
+.. image:: ../runs/run11_routed.png
+   :width: 480px
+   :alt: Routed release layout of kcbf_chip
+
+7. Board
 ========
 
 * ``bclk`` must run whenever the feedback is used. The ADC data must change
-  2.0 to 5.0 ns after its rising edge at the pins.
+  2.0 to 5.0 ns after its rising edge at the pins. The chip samples them
+  on the rising edge that ends the cycle, with about 2 ns of margin on
+  each side at every corner (Kangasala-CBF pad list, section 2).
 * The DAC samples on the rising edge of ``dac_clk``, which is bclk inverted
-  and delayed by about 1.5 ns on the chip.
+  and delayed on the chip.
 * ``rclk`` and the ring pins chain the three chips: each chip's
   ``rclk_out``, ``ring_dout`` and ``ring_fout`` drive the next chip's
   ``rclk``, ``ring_din`` and ``ring_fin``, and the last chip returns to the
   controller.
 * ``test_mode`` and ``scan_en`` are tied low in operation.
-* ``rst_n`` must be held low for at least 1 us with both clocks running.
 
-4. Software
+The timing of every interface at the pins, as signed off, is in the pad
+list, section 2.
+
+8. Software
 ===========
 
 After ``rst_n`` or a core reset, software writes the configuration and the
@@ -61,7 +154,7 @@ offset table, waits for ``STATUS.TABLE_BUSY`` to clear, and then sets
 ratios, and ``RESULT_SEQ`` again, and repeating if it changed. A ratio
 gives the growth per turn as its magnitude and the tune as its angle.
 
-5. Hand-off views
+9. Hand-off views
 =================
 
 The hand-off views are written from the final routed database and the

@@ -2,9 +2,9 @@
 .. specification.rst  Kangasala-CBF datasheet and design specification
 .. ===========================================================================
 
-==============================================
+===============================================
 Kangasala-CBF bunch-by-bunch feedback datasheet
-==============================================
+===============================================
 
 1. Description
 ==============
@@ -459,7 +459,7 @@ cancels exactly and the ratio of consecutive zf is unchanged.
 6.3 RLS update
 --------------
 
-For t = 2 to 7 the fit runs one update with z0 = zf(t-1) and z1 = zf(t):
+For t = 2 to 7 the fit runs one update with z0 = zf(t-1) and z1 = zf(t)::
 
     P' = P / (ρ + P |z0|^2)
     k  = P' conj(z0)
@@ -467,15 +467,15 @@ For t = 2 to 7 the fit runs one update with z0 = zf(t-1) and z1 = zf(t):
 
 ρ is ``FIT_RHO`` as an unsigned fraction of 2^16. Before the update z0 and
 z1 are scaled together by a power of two so that the leading one of the
-larger of |Re z0| and |Im z0| lies at bit 14. The scaled z0 is rounded
+larger of \|Re z0\| and \|Im z0\| lies at bit 14. The scaled z0 is rounded
 down to 16 bits and z1 is saturated to 18 bits. P is held in this
 normalized scale, in units of 2^-44.
 
-The update is skipped, and λ and P kept, when |z0|^2 in envelope units is
+The update is skipped, and λ and P kept, when \|z0\|^2 in envelope units is
 below ``FIT_THRESHOLD`` * 2^16 or z0 is 0. The RTL compares the scaled z0
 with the threshold, which is exact for small z0 and within 2^-13 of the
 value otherwise. P' is computed as floor(P * 2^24 / D), where D = ρ *
-2^24 + P |z0|^2 2^-20 is truncated to an integer, and is held between
+2^24 + P \|z0\|^2 2^-20 is truncated to an integer, and is held between
 ``FIT_P_MIN`` and ``FIT_P_MAX`` before k is formed. If ``FIT_P_MIN``
 exceeds ``FIT_P_MAX`` the minimum wins. λ is kept as two 24-bit two's
 complement values with 22 fraction bits, each saturated to the range -2
@@ -600,23 +600,23 @@ Instance               Macro                              Port A           Port 
 The core is divided into the units below, one module per file. Cell
 counts are those of the first synthesis, given in the README.
 
-================  ================  ======================  ==================================================
-Module            Clock             Memories                Function
-================  ================  ======================  ==================================================
-``kcbf_clkgen``   bclk, rclk                                phase counter, clock gates, ring clock mux,
-                                                            ``dac_clk`` path, reset synchronizers
-``kcbf_frontend`` bclk              ``u_offset_ram``        ADC registers, bunch counter, marker check,
-                                                            offset subtraction, table writes and clear
-``kcbf_fir``      bclk              ``u_hist_ram[0:2]``     8-tap filter, history read and write-back, fill
-``kcbf_drive``    bclk                                      excitations, sine tables, DAC word, DAC registers
-``kcbf_capture``  bclk, hclk        ``u_cap_ram[0:1]``      capture sequencer, packing, buffer hand-over
-``kcbf_xform``    hclk, gated                               ``NUM_LANES`` lanes, schedule, envelope hand-over
-``kcbf_lane``     hclk, gated                               twiddle accumulator, complex multiply-accumulate
-``kcbf_fit``      qclk, gated       ``u_fit_ram[0:1]``      image cancellation, RLS, divider, result banks
-``kcbf_regs``     qclk                                      register file, qclk side of the ring handshake
-``kcbf_ring``     rclk                                      framing, hop count, rclk side of the handshake,
-                                                            time-out, ``CORE_RESET``
-================  ================  ======================  ==================================================
+=================  ================  ======================  ==================================================
+Module             Clock             Memories                Function
+=================  ================  ======================  ==================================================
+``kcbf_clkgen``    bclk, rclk                                phase counter, clock gates, ring clock mux,
+                                                             ``dac_clk`` path, reset synchronizers
+``kcbf_frontend``  bclk              ``u_offset_ram``        ADC registers, bunch counter, marker check,
+                                                             offset subtraction, table writes and clear
+``kcbf_fir``       bclk              ``u_hist_ram[0:2]``     8-tap filter, history read and write-back, fill
+``kcbf_drive``     bclk                                      excitations, sine tables, DAC word, DAC registers
+``kcbf_capture``   bclk, hclk        ``u_cap_ram[0:1]``      capture sequencer, packing, buffer hand-over
+``kcbf_xform``     hclk, gated                               ``NUM_LANES`` lanes, schedule, envelope hand-over
+``kcbf_lane``      hclk, gated                               twiddle accumulator, complex multiply-accumulate
+``kcbf_fit``       qclk, gated       ``u_fit_ram[0:1]``      image cancellation, RLS, divider, result banks
+``kcbf_regs``      qclk                                      register file, qclk side of the ring handshake
+``kcbf_ring``      rclk                                      framing, hop count, rclk side of the handshake,
+                                                             time-out, ``CORE_RESET``
+=================  ================  ======================  ==================================================
 
 Wrappers hold every kit cell: ``kcbf_ram_2p256x32``, ``kcbf_ram_2p1024x32``
 and ``kcbf_ram_1p64x64`` for the macros, ``kcbf_clock_gate`` for
@@ -650,7 +650,7 @@ Signal                      From       Width     Meaning
 ``tbl_busy``                frontend   1         pending write or clear
 ``realign_toggle``          regs       1         REALIGN command
 ``marker_clear_toggle``     regs       1         clears MARKER_ERR
-``stat_*``, ``cnt_*``       bclk units various   status bits and counters
+``stat_*``, ``cnt_*``       bclk       various   status bits and counters, from the bclk units
 ``cap_full``                capture    2         RAM k holds a complete capture
 ``cap_done_toggle``         xform      2         transform of RAM k ended, RAM released
 ``cap_rd_buf``              xform      1         RAM read on port B
@@ -762,7 +762,8 @@ band.
 The insertion budget at the slow corner is about 0.2 ns of pad, 0.6 ns of
 trunk, 0.3 ns of gate and 1.5 to 2 ns of tree below each gate, within the
 3.5 ns from the bclk pad to every sink. Below each gate the tree has a
-fanout of at most 8. Skew is held to 0.6 ns within each domain and 0.8 ns
+fanout of at most 8 and buffers at most 400 um apart, because at 200 um
+the trees that reach round a macro row took several levels more. Skew is held to 0.6 ns within each domain and 0.8 ns
 across every crossing among bclk, hclk and qclk. The SRAM clock pins are
 sinks of the tree of their port's clock. Until the tree is built, the
 layout constraints give the clocks this planned insertion delay, and

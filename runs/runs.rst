@@ -22,6 +22,10 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 5    first_signoff              9fbe487   sign-off      +0.223     0         +0.047    4         21   1.679         57.5 %
 6    second_signoff             623b6b5   sign-off      +0.118     0         -0.024    4         0    1.679         57.5 %
 7    second_signoff (fixed)     8d8f756   sign-off      +0.118     0         +0.088    4         0    1.680         57.6 %
+8    third_signoff              before    clock tree    stopped    n/a       n/a       n/a       n/a  n/a           n/a
+9    third_signoff              before    GDS           +0.863     0         +0.123    n/a       n/a  n/a           n/a
+10   third_signoff              8730100   sign-off      +0.782     0         +0.063    6         0    1.662         57.0 %
+11   third_signoff (release)    abc9c9c   sign-off      +1.131     0         +0.079    1         0    1.667         57.1 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -35,6 +39,12 @@ global route's count of congested edges before its incremental repair,
 and DRC counts the markers of the kit's main and density rules. Run 5's
 markers were all density windows.
 
-``signoff.csv`` holds the main figures of run 7 as the sign-off command
+Run 8 stopped in the tree stage and run 9 reached the GDS on the working
+tree ahead of commits babd521 and 8730100, which hold their fixes. Run 9's
+slack and hold are the flow's own timing of the routed database, since
+no sign-off ran on it; it failed the project's clock tree check (3.636 ns of
+insertion delay against 3.5 ns).
+
+``signoff.csv`` holds the main figures of run 11 as the sign-off command
 wrote them (``make signoff-record``). The record check holds later runs to
 within 2 % of them.
