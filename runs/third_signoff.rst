@@ -140,11 +140,14 @@ fast    shift  setup   8.740     8.703     -0.037
 fast    shift  hold    0.068     0.074     +0.006
 ======  =====  ======  ========  ========  ========
 
-These figures are the router's extraction, not the sign-off's, which
-reads the DEF with its fill but leaves the fill shapes out: extracting
-run 7's routes with and without 1,031,174 fill shapes in the database gave
-the same SPEF, byte for byte. The sign-off's slack therefore rests on an
-extraction without fill.
+These figures are the router's extraction, not the sign-off's. The
+sign-off reads the DEF with its fill: the database it exports for its
+checks holds a FILLS section of 1,031,492 shapes on run 11. Its extraction
+log names no fill, and an extraction of run 7's routes by the same
+extractor with and without 1,031,174 fill shapes in the database gave the
+same SPEF, byte for byte. The sign-off's slack therefore rests on an
+extraction without fill, and the table above bounds what the fill takes
+from it.
 
 Run 11: release layout
 ======================
