@@ -166,9 +166,19 @@ $(SEAL_GDS_FILE): $(LAYOUT_DEFS)/2_floorplan.def
 	$(KLAYOUT_KIT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$${size% *} -rd height=$${size#* } \
 	  -rd output=$@ > $(LAYOUT_DIR)/sealring.log 2>&1
 
+# The flow merges the GDS again at every call, through a phony target, and
+# the fill steps would then follow. A merged GDS newer than the routed
+# database and the seal ring is held as it stands.
+MERGED_GDS = $(LAYOUT_RESULTS)/6_1_merged.gds
+
 finish: route $(SEAL_GDS_FILE)
 	$(call drop-stale,6_1_fill.odb 6_final.odb,$(ROUTE_INPUTS))
-	$(ORFS) SEAL_GDS=$(abspath $(SEAL_GDS_FILE)) finish
+	hold=""; \
+	if [ -f $(MERGED_GDS) ] && [ -f $(LAYOUT_RESULTS)/6_final.def ] \
+	   && [ $(MERGED_GDS) -nt $(LAYOUT_RESULTS)/5_route.odb ] && [ $(MERGED_GDS) -nt $(SEAL_GDS_FILE) ]; then \
+	  hold="-o $(abspath $(MERGED_GDS))"; \
+	fi; \
+	$(ORFS) SEAL_GDS=$(abspath $(SEAL_GDS_FILE)) $$hold finish
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(LAYOUT_RESULTS)/6_final.def $(LAYOUT_DEFS)/6_final.def
 	$(LAYOUT_MAKE) $(FINAL_GDS)
