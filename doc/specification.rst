@@ -218,11 +218,13 @@ Edge   Action
 The ADC data are valid from 5.0 ns to 12.0 ns after the rising edge of
 ``bclk`` at the pins. The edge that ends the cycle reaches the registers
 about 2.2 ns after the pin at the slow corner and about 1.0 ns after it at
-the fast corner. Delay cells in each ADC input, which slow down over
+the fast corner (run 11). Delay cells in each ADC input, which slow down over
 the corners as the clock tree does, bring the data to the registers late
 enough that this edge falls near the middle of the valid window at every
-corner. The falling edge would sample 0.6 ns after the window opens at the
-fast corner, and the 3.5 ns insertion target keeps it from coming later.
+corner: four cells leave at least 1.76 ns of setup and 2.13 ns of hold at
+the pins over the three corners in run 11. The falling edge sampled 0.6 ns
+after the window opened at the fast corner in run 7, and the 3.5 ns
+insertion target keeps it from coming later.
 
 sat12 clamps to the range -2048 to 2047. The same value x feeds tap 0, the
 history write-back and the capture.
@@ -365,8 +367,9 @@ complement. While the counter is not ALIGNED, d is 0.
 
 The DAC register loads at edge 6 and the DAC samples at edge 6.5, plus the
 delay of ``dac_clk`` at the pins. The bench figure ``latency_cycles`` is
-6.5. At the pins the slow-corner ``dac_clk`` delay of about 9.4 ns adds
-about one cycle, within the limit of 10 bclk cycles.
+6.5. At the pins the slow-corner ``dac_clk`` delay (9.27 ns in run 11)
+adds about one cycle, 7.43 cycles in all, within the limit of 10 bclk
+cycles.
 
 5. Capture and transform
 ========================
