@@ -32,7 +32,7 @@ Run 9: insertion delay over the target
 
 Run 9 reached the GDS. Setup and hold passed in the flow's own timing
 (+0.863 ns setup at the slow corner, +0.123 ns hold at the fast one), the
-chains came out at 1,053 flops each, and the database held 1,025,528 fill
+chains came out at 1,053 flops each, and the database held 1,025,338 fill
 squares. The clock check failed::
 
    FAIL insertion delay 3.636 ns at u_core.u_fit.u_fit_ram[0].u_ram.rdata[19]$_DFFE_PP_/CLK, limit 3.5 ns
