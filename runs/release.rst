@@ -122,8 +122,10 @@ At the release bars nothing may stay open, so the routing check's
 ``tool:`` row, which the ordinary run lists as open, fails the release.
 Every other check passed as in the ordinary run. The release run also
 noted that the kit's extra DRC rules were not run, since the design has
-over 10,000 cells; ``make signoff-extra-drc`` runs them on their own
-(README, Sign-off). Release 1.0 is therefore not signed off by the
+over 10,000 cells. ``make signoff-extra-drc`` ran them on their own on
+run 11's identical layout: 863 rules passed with no marker counted, in 79
+minutes, and 921 markers of the ``Pad.fR`` rules inside the kit's own
+cells, where a bond pad meets its pad cell, were left out by the command. Release 1.0 is therefore not signed off by the
 command's release verdict, for that one item and its stated cause.
 
 5. Views
