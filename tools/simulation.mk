@@ -18,7 +18,7 @@ BENCH_MODELS = tb/models/kit_cells.sv \
 
 BENCH_RTL   = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_TB    = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-BENCH_TESTS = $(shell $(PYTHON) -c "import json; print(' '.join(a.split()[0].split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_RUNS  = $(shell $(PYTHON) -c "import json; print(';'.join(json.load(open('design.json'))['bench']['plusargs']))")
 
 .PHONY: bench bench-build
 
@@ -31,12 +31,15 @@ $(BENCH_DIR)/kcbf_tb: design.json $(BENCH_RTL) $(BENCH_TB) tb/models/kit_cells.s
 	  $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
-# Each run must print BENCH PASS and no BENCH FAIL. The simulator's own
-# report follows the bench's last line.
+# Each run takes its whole argument line from the design file, random
+# start included, and must print BENCH PASS and no BENCH FAIL. The
+# simulator's own report follows the bench's last line.
 bench: bench-build
 	@status=0; \
-	for test in $(BENCH_TESTS); do \
-	  $(BENCH_DIR)/kcbf_tb +test=$$test +period_ns=10 > $(BENCH_DIR)/$$test.log 2>&1; \
+	IFS=';' read -ra runs <<< "$(BENCH_RUNS)"; \
+	for arguments in "$${runs[@]}"; do \
+	  test=$${arguments%% *}; test=$${test#+test=}; \
+	  $(BENCH_DIR)/kcbf_tb $$arguments +period_ns=10 > $(BENCH_DIR)/$$test.log 2>&1; \
 	  if grep -qx "BENCH PASS" $(BENCH_DIR)/$$test.log && ! grep -q "BENCH FAIL" $(BENCH_DIR)/$$test.log; then \
 	    verdict=pass; else verdict=FAIL; status=1; fi; \
 	  printf '%-22s %s\n' $$test $$verdict; \
