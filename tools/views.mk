@@ -48,7 +48,7 @@ define views-session
 endef
 
 # make views brings the layout up to date first, and the GDS is the one
-# that the sign-off judges.
+# that the sign-off judges. The views of the ECO 1 layout follow.
 .PHONY: views views-read views-files views-damaged
 
 views-files: $(VIEWS_GDS) $(VIEWS_DESIGN) $(VIEWS_SDCS) $(VIEWS_TIMING)
@@ -122,6 +122,7 @@ VIEWS_READS = $(VIEWS_LOGS)/read_layout.log $(VIEWS_LOGS)/read_typ_func_pg.log \
 views:
 	$(LAYOUT_MAKE) finish
 	$(LAYOUT_MAKE) views-read
+	$(LAYOUT_MAKE) eco-views
 
 views-read: $(VIEWS_READS)
 	@echo "---- views in $(VIEWS_DIR)"

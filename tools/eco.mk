@@ -1,0 +1,131 @@
+# ============================================================================
+# eco.mk  ECO 1 with gatesyn, laypnr and eqcheck
+# ============================================================================
+
+BUILD  ?= build
+PYTHON ?= python3
+
+ECO            ?= eco1
+ECO_DIR        ?= $(BUILD)/$(ECO)
+ECO_SRC         = $(ECO_DIR)/src
+ECO_DESIGN      = $(ECO_DIR)/design.json
+ECO_SYNTH_DIR   = $(ECO_DIR)/synth
+ECO_NETLIST     = $(ECO_SYNTH_DIR)/kcbf_chip.v
+ECO_WORK        = $(ECO_DIR)/work
+ECO_LAYOUT_DIR  = $(ECO_DIR)/layout
+ECO_RESULTS     = $(ECO_LAYOUT_DIR)/results/ihp-sg13g2/kcbf/base
+ECO_FINAL_DEF   = $(ECO_LAYOUT_DIR)/final.def
+ECO_FINAL_GDS   = $(ECO_LAYOUT_DIR)/final.gds
+ECO_THREADS    ?= 8
+
+# The release 1.0 database, its seal ring and its sign-off parasitics. This
+# file is read before the layout steps, so the paths are written out.
+ECO_BASE_DIR    = $(BUILD)/layout
+ECO_BASE_DB     = $(ECO_BASE_DIR)/results/ihp-sg13g2/kcbf/base/6_final.odb
+ECO_BASE_SDC    = $(ECO_BASE_DIR)/results/ihp-sg13g2/kcbf/base/5_route.sdc
+ECO_SEAL_GDS    = $(ECO_BASE_DIR)/sealring.gds
+ECO_SPEF_SLOW   = $(BUILD)/signoff/layout/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_FAST   = $(BUILD)/signoff/layout/parasitics/fast_1p32V_m40C.spef
+ECO_SYNTH_TCL   = tools/synthesis.tcl
+ECO_SYNTH_SDC   = constraints/kcbf_flow.sdc
+
+KIT_LIB         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ECO_LIBERTY     = $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(KIT_LIB)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                  $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist \
+                    RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT_LIB)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+.PHONY: eco-synth eco-layout eco-finish eco-finish-variant eco-picture eco-equivalence eco-views
+
+# ---------------------------------------------------------------- synthesis
+# The patched RTL goes through the release script unchanged, package first.
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_DESIGN) $(ECO_SYNTH_TCL) $(ECO_SYNTH_SDC)
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(GATESYN) $(ECO_SYNTH_TCL) $(ECO_SYNTH_DIR) $(ECO_SYNTH_SDC) $(ECO_SRC)/rtl/kcbf_pkg.sv \
+	  $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/kcbf_pkg\.sv$$' | sort) > $(ECO_SYNTH_DIR)/synthesis.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH_DIR)/synthesis.log; exit 1; }
+	cp $(ECO_SYNTH_SDC) $(ECO_SYNTH_DIR)/kcbf_chip.sdc
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(ECO_SYNTH_DIR)/synthesis.log | cut -c1-240
+
+# ---------------------------------------------------------------- patch
+$(ECO_WORK)/base.v: $(ECO_BASE_DB) flow/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DB=$< NETLIST_FILE=$@ $(shell command -v laypnr) -threads $(ECO_THREADS) -exit \
+	  flow/write_netlist.tcl > $(ECO_WORK)/base_netlist.log 2>&1 || { tail -5 $(ECO_WORK)/base_netlist.log; exit 1; }
+
+# The revision cells are copied whole. The request address runs through
+# all its values in the simulation that finds the changed registers.
+$(ECO_WORK)/patch.txt: $(ECO_WORK)/base.v $(ECO_NETLIST) scripts/eco_patch.py
+	$(PYTHON) scripts/eco_patch.py --base $(ECO_WORK)/base.v --new $(ECO_NETLIST) --liberty $(ECO_LIBERTY) \
+	  --keep 'u_revision\.' --exhaustive 'u_ring\.req_addr\[\d+\]\S*/Q$$' --prefix $(ECO)_ \
+	  --proof $(ECO_WORK)/cuts.smt2 --patch $@.new --removed $(ECO_WORK)/removed.txt > $(ECO_WORK)/patch.log 2>&1 \
+	  || { tail -5 $(ECO_WORK)/patch.log; exit 1; }
+	grep -v '^  ' $(ECO_WORK)/patch.log
+	mv $@.new $@
+
+# ---------------------------------------------------------------- layout
+eco-layout: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_BASE_DB) $(ECO_WORK)/patch.txt $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+                            flow/$(ECO).tcl flow/$(ECO).mk flow/routing_layers.tcl flow/metal_fill.json \
+                            constraints/kcbf_func.sdc
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_DB_IN=$(ECO_BASE_DB) ECO_DB_OUT=$@ \
+	  ECO_SDC=constraints/kcbf_func.sdc ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  ECO_PATCH=$(ECO_WORK)/patch.txt ECO_SPARE_TABLE=$(ECO_WORK)/spare_groups.tsv \
+	  ECO_NET_LIST=$(ECO_WORK)/rerouted_nets.txt ECO_DRC_REPORT=$(ECO_WORK)/route_drc.rpt \
+	  SPARE_PITCH=$(SPARE_PITCH) SPARE_RADIUS=$(SPARE_RADIUS) \
+	  DONT_USE_CELLS='$(call CONFIG_VALUE,DONT_USE_CELLS)' FILL_CELLS='$(call CONFIG_VALUE,FILL_CELLS)' \
+	  METAL_FILL_RULES=flow/metal_fill.json CORE_AREA='$(call CONFIG_VALUE,CORE_AREA)' \
+	  ROUTING_LAYERS_TCL=flow/routing_layers.tcl \
+	  MIN_ROUTING_LAYER=$(call CONFIG_VALUE,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call CONFIG_VALUE,MAX_ROUTING_LAYER) \
+	  ROUTING_LAYER_ADJUSTMENT=$(call CONFIG_VALUE,ROUTING_LAYER_ADJUSTMENT) \
+	  ROUTING_LAYER_ADJUSTMENTS='$(call CONFIG_VALUE,ROUTING_LAYER_ADJUSTMENTS)' \
+	  $(shell command -v laypnr) -threads $(ECO_THREADS) -exit flow/$(ECO).tcl > $(ECO_WORK)/$(ECO).log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/$(ECO).log; exit 1; }
+	grep -E '^(eco|spare|metal fill)' $(ECO_WORK)/$(ECO).log
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
+
+# ---------------------------------------------------------------- finish
+# The flow's finish stage runs in a layout folder of its own, with the ECO
+# database as its routed result. The floorplan and seal ring are the
+# release's.
+ECO_LAYOUT_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DEFS=$(ECO_BASE_DIR)/def SEAL_GDS_FILE=$(ECO_SEAL_GDS)
+
+eco-finish: $(ECO_RESULTS)/5_route.odb $(ECO_SEAL_GDS)
+	$(LAYOUT_MAKE) $(ECO_LAYOUT_VARS) eco-finish-variant
+
+eco-finish-variant:
+	hold=""; \
+	if [ -f $(MERGED_GDS) ] && [ -f $(LAYOUT_RESULTS)/6_final.def ] \
+	   && [ $(MERGED_GDS) -nt $(LAYOUT_RESULTS)/5_route.odb ] && [ $(MERGED_GDS) -nt $(SEAL_GDS_FILE) ]; then \
+	  hold="-o $(abspath $(MERGED_GDS))"; \
+	fi; \
+	$(ORFS) SEAL_GDS=$(abspath $(SEAL_GDS_FILE)) -o $(abspath $(LAYOUT_RESULTS)/5_route.odb) \
+	  -o $(abspath $(LAYOUT_RESULTS)/5_route.sdc) $$hold finish
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
+	$(LAYOUT_MAKE) $(ECO_LAYOUT_VARS) $(FINAL_GDS)
+
+eco-picture: eco-finish scripts/spare_map.py
+	$(LAYOUT_MAKE) $(ECO_LAYOUT_VARS) FINAL_DEF=$(ECO_FINAL_DEF) routed-picture
+	$(PYTHON) scripts/spare_map.py $(ECO_FINAL_DEF) --lef $(KIT_LIB)/sg13g2_sram/lef/*.lef \
+	  --output $(ECO_LAYOUT_DIR)/spares.svg
+
+# ---------------------------------------------------------------- equivalence
+# The final ECO netlist against the patched RTL
+eco-equivalence: eco-finish
+	$(LAYOUT_MAKE) eqcheck NETLIST=$(ECO_RESULTS)/6_final.v EQCHECK_DIR=$(ECO_DIR)/eqcheck \
+	  EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages \
+	  EQCHECK_RTL="$(ECO_SRC)/rtl/kcbf_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/kcbf_pkg\.sv$$' | sort | tr '\n' ' ')"
+
+# ---------------------------------------------------------------- views
+eco-views: eco-finish
+	$(LAYOUT_MAKE) $(ECO_LAYOUT_VARS) VIEWS_DIR=$(ECO_DIR)/views VIEWS_DAMAGED_DIR=$(ECO_DIR)/views_damaged \
+	  views-read
+
+# The release database, where the layout has not been built yet
+$(ECO_BASE_DB):
+	$(LAYOUT_MAKE) finish
