@@ -98,7 +98,14 @@ ECO_LAYOUT_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DEFS=$(ECO_BASE_DIR)/def S
 eco-finish: $(ECO_RESULTS)/5_route.odb $(ECO_SEAL_GDS)
 	$(LAYOUT_MAKE) $(ECO_LAYOUT_VARS) eco-finish-variant
 
+# The flow takes the routing result as it stands (-o) and so would not
+# see that it changed: where the final database is older, the finish
+# results and the merged GDS are removed first.
 eco-finish-variant:
+	if [ ! -f $(LAYOUT_RESULTS)/6_final.odb ] || \
+	   [ $(LAYOUT_RESULTS)/5_route.odb -nt $(LAYOUT_RESULTS)/6_final.odb ]; then \
+	  rm -f $(addprefix $(LAYOUT_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.def 6_1_merged.gds); \
+	fi
 	hold=""; \
 	if [ -f $(MERGED_GDS) ] && [ -f $(LAYOUT_RESULTS)/6_final.def ] \
 	   && [ $(MERGED_GDS) -nt $(LAYOUT_RESULTS)/5_route.odb ] && [ $(MERGED_GDS) -nt $(SEAL_GDS_FILE) ]; then \
