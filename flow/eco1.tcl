@@ -79,7 +79,10 @@ proc find_net {block name} {
 }
 
 proc find_cell {block name} {
-  set inst [$block findInst $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $name]
+  }
   if {$inst eq "NULL"} {
     error "eco patch: no cell $name"
   }
@@ -99,6 +102,9 @@ while {[gets $patch line] >= 0} {
       if {$master eq "NULL"} {
         error "eco patch: no master $master_name"
       }
+      # Brackets inside a name are escaped in the database, as the netlist
+      # reader stores them, so that DEF and SPEF name the cell alike.
+      set name [string map {[ \\[ ] \\]} $name]
       lappend new_cells [odb::dbInst_create $block $master $name]
     }
     net {
@@ -205,7 +211,7 @@ for {set pass 0} {$pass < 30} {incr pass} {
         }
       }
     }
-    if {[llength $points] == 0 && [regexp {^(.*\.g_bit\[\d+\]\.)u_(high|low)$} $name -> stem kind]} {
+    if {[llength $points] == 0 && [regexp {^(.*\.g_bit\\?\[\d+\\?\]\.)u_(high|low)$} $name -> stem kind]} {
       set sibling ${stem}u_[expr {$kind eq "high" ? "low" : "high"}]
       if {[dict exists $placed $sibling]} {
         lappend points [dict get $placed $sibling]
@@ -407,7 +413,65 @@ foreach inst [concat $new_cells $spare_cells] {
     touch [$iterm getNet]
   }
 }
+
+# ---------------------------------------------------------------- repair
+# Slew, capacitance and fanout are repaired on placement estimates, with
+# every 1.0 cell and every untouched net held, so only the patch's cells
+# and nets change.
 set_dont_touch $revision_cells
+foreach inst $spare_cells {
+  $inst setDoNotTouch 1
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+estimate_parasitics -placement
+repair_design
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [lsearch -exact $new_cells $inst] < 0
+      && [lsearch -exact $spare_cells $inst] < 0} {
+    lappend repair_cells $inst
+  }
+}
+puts "eco repair: [llength $repair_cells] buffers added"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst [concat $new_cells $repair_cells] {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
 foreach inst $spare_cells {
   $inst setDoNotTouch 1
 }
