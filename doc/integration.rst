@@ -154,12 +154,20 @@ offset table, waits for ``STATUS.TABLE_BUSY`` to clear, and then sets
 ratios, and ``RESULT_SEQ`` again, and repeating if it changed. A ratio
 gives the growth per turn as its magnitude and the tune as its angle.
 
+Software tells the releases apart by a read of address 0x004 after
+``rst_n``. A release 1.1 die answers OK with ``REVISION`` (0x00000101 for
+1.1), a release 1.0 die answers BAD_ADDR. The other registers are the same
+on both.
+
 9. Hand-off views
 =================
 
 The hand-off views are written from the final routed database and the
 filled GDS by ``make views``, which places them in ``build/views`` and
-reads each of them back. The table below lists the views, where a corner
+reads each of them back. The views of release 1.1, the ECO 1 layout, are
+made and read back the same way in ``build/eco1/views``. ECO 1 changes no
+pin, pad or outline, so the pad list and the LEF abstract's pins are those
+of release 1.0. The table below lists the views, where a corner
 is named slow, typ or fast.
 
 ============================  ============  ========================================  ========================================

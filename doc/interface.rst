@@ -158,6 +158,7 @@ Address          Name                 Type  Reset       Fields
 0x003            STATUS               RO/W1C 0          bit 0 ALIGNED, bit 1 MARKER_ERR (write 1 clears),
                                                         bit 2 CAPTURE_BUSY, bit 3 XFORM_BUSY,
                                                         bit 4 FIT_BUSY, bit 5 TABLE_BUSY
+0x004            REVISION             RO    0x00000101  bits 15:8 MAJOR, bits 7:0 MINOR (note 2)
 0x005            MARKER_ERRORS        RO    0           bits 15:0, saturating
 0x006            TRIGGER_IGNORED      RO    0           bits 15:0, saturating
 0x007            OVERRUNS             RO    0           bits 15:0, saturating
@@ -189,6 +190,14 @@ Address          Name                 Type  Reset       Fields
 ===============  ===================  ====  ==========  ===================================================
 
 Note 1: 320, 224, 160 or 144 for 2, 3, 4 or 5 lanes.
+
+Note 2: ``REVISION`` exists from release 1.1 on and reads 1.1 there. On a
+release 1.0 die address 0x004 is not mapped and answers BAD_ADDR, so
+software tells the two apart by the status of that read. The value is set
+by tie cells in the layout and is not a register: it reads the same right
+after ``rst_n`` and after a core reset. Like every read-only register, a
+write to it is ignored and answered OK, and during the core reset an
+access to it is answered RESET.
 
 The configuration registers are read by the bclk logic at the start of
 every turn, so all bunches of a turn use one set. ``MODE_TABLE``,

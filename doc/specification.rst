@@ -57,6 +57,33 @@ One change followed, at commit f3a6172. The sign-off's setup report of
 run 7 showed the ADC inputs 0.118 ns from failing at the fast corner, and
 the ADC registers moved from the falling edge to the rising edge (4.1).
 
+1.3 Releases and ECOs
+---------------------
+
+Release 1.0 is the design as frozen above. From release 1.0 on the chip
+changes only by ECOs on the routed release database, so that its
+placement, clock trees and timing are kept and only what a change touches
+is placed and routed again. The frozen RTL, testbench and scripts stay as
+they are, and ``make`` still rebuilds the release 1.0 database. An ECO's RTL
+and testbench changes are a patch in ``eco/`` that ``make`` applies to a
+copy of the frozen sources. The ECO itself is a scripted stage on the
+rebuilt release database, and it has a sign-off configuration of its own
+with the same limits and a check that the release placement, pins, outline
+and clock trees are unchanged.
+
+The releases are listed below.
+
+=======  =====  =====================================================  =============
+Release  ECO    Change                                                 Base layers
+=======  =====  =====================================================  =============
+1.0      \-     first release                                          new
+1.1      1      ``REVISION`` register at 0x004 (interface document,    changed
+                3.1), spare-cell groups (11.4)
+=======  =====  =====================================================  =============
+
+ECO 1 is the last change that may add cells. Later ECOs are metal-only and
+use the spare cells that it placed, or the tie cells of ``REVISION``.
+
 2. Clocking
 ===========
 
@@ -739,6 +766,62 @@ South  rst_n test_mode scan_en IOVDD scan_in[0:3] VSS VDD scan_out[0:3] IOVSS
 
 The bclk pad sits near the middle of the west edge, one place north of
 centre, so that the clock trunk enters the filter band.
+
+11.4 Spare-cell groups
+----------------------
+
+From release 1.1 the core holds groups of spare cells for metal-only
+fixes. Each group holds the cells below. Every input is tied to one of the
+group's tie-low cells, at most eight inputs to a cell, and the outputs are
+open. The flops' clock and reset pins are tied low too, so no clock tree
+reaches them and they hold 0. The spare cells are ``dont_touch``, lie
+outside the scan chains and are named ``spare_gNN_KIND``.
+
+=====================  ======  ================
+Cell                   Count   Area, um2
+=====================  ======  ================
+``sg13g2_nand2_1``     1       7.26
+``sg13g2_nor2_1``      1       7.26
+``sg13g2_and2_1``      1       9.07
+``sg13g2_or2_1``       1       9.07
+``sg13g2_xor2_1``      1       14.52
+``sg13g2_inv_1``       1       5.44
+``sg13g2_buf_1``       1       7.26
+``sg13g2_mux2_1``      1       18.14
+``sg13g2_dfrbpq_1``    2       97.98
+``sg13g2_tiehi``       1       7.26
+``sg13g2_tielo``       3       21.77
+Group                  14      205.0
+=====================  ======  ================
+
+The groups are spread over every run of rows with the same row segments:
+the three bands between the macro rows and the side strips beside the
+macros (11.2). A segment of width w and height h gets round(w / 250 um)
+groups along it and round(h / 250 um) across it, at least one each way,
+evenly spaced. In a band of height h a point then lies at most
+hypot(125 um, h / 2) from a group, 193 um in the fit band, the tallest.
+The ECO measures the distance from every register of the core to the
+nearest group and adds a group beside any register farther than 200 um.
+On the release 1.1 layout no register needed one. The groups are listed
+below by run of rows.
+
+==========================  ===========  ======  ================================================
+Rows                        y, um        Groups  x, um
+==========================  ===========  ======  ================================================
+row 1 side strips           462, 676     4       399, 2019
+lane band                   871          7       477, 721, 965, 1209, 1453, 1697, 1941
+row 3 side strips           1070         2       391, 2028
+filter band                 1308         7       477, 721, 965, 1209, 1453, 1697, 1941
+row 5 side strips           1546         2       391, 2028
+fit band                    1805         7       477, 721, 965, 1209, 1453, 1697, 1941
+row 7, between the RAMs     2009         1       1209
+==========================  ===========  ======  ================================================
+
+That makes 30 groups, 420 cells and 6,151 um2, 0.93 % of the 45,207
+placed cells of release 1.0 and 0.21 % of the core area. The picture of
+the release 1.1 layout with the groups marked is in the ECO 1 run record.
+Where the legalizer found no free site at a group's centre, its cells
+stand in the nearest free sites of the same rows.
 
 12. Power grid and clock tree
 =============================
