@@ -4,6 +4,7 @@
 
 XCHECK_DIR     ?= $(BUILD)/xcheck
 XCHECK_BAD_DIR ?= $(BUILD)/xcheck_damaged
+XCHECK_RTL_DIR ?= rtl
 XCHECK_TB       = tb/xcheck_tb.sv
 XCHECK_WALL_S  ?= 300
 XCHECK_FLAGS    = --top xcheck_tb --timescale 1ns/1ps -nospecify --threads 1 --build-threads 4
@@ -11,7 +12,7 @@ XCHECK_FLAGS    = --top xcheck_tb --timescale 1ns/1ps -nospecify --threads 1 --b
 # $(1): folder with the RTL, $(2): run folder
 define xcheck_sim
 timeout $(XCHECK_WALL_S) $(POPPY) sim $(XCHECK_FLAGS) --cache $(2)/cache -I$(1) \
-  $(BENCH_MODELS) $(patsubst rtl/%,$(1)/%,$(BENCH_RTL)) $(XCHECK_TB) > $(2)/run.log 2>&1
+  $(BENCH_MODELS) $(patsubst $(XCHECK_RTL_DIR)/%,$(1)/%,$(BENCH_RTL)) $(XCHECK_TB) > $(2)/run.log 2>&1
 endef
 
 .PHONY: xcheck xcheck-damaged
@@ -23,7 +24,7 @@ xcheck: design.json $(BENCH_RTL) $(XCHECK_TB) tb/models/kit_cells.sv
 	rm -rf $(XCHECK_DIR)
 	mkdir -p $(XCHECK_DIR)
 	@status=0; \
-	$(call xcheck_sim,rtl,$(XCHECK_DIR)) || status=$$?; \
+	$(call xcheck_sim,$(XCHECK_RTL_DIR),$(XCHECK_DIR)) || status=$$?; \
 	grep -E '^(FAIL|NOTE|XCHECK)' $(XCHECK_DIR)/run.log | head -24; \
 	if [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $(XCHECK_DIR)/run.log; then \
 	  echo "xcheck: passed"; \
@@ -50,8 +51,8 @@ xcheck-damaged-%: design.json $(BENCH_RTL) $(XCHECK_TB) tb/models/kit_cells.sv
 	mkdir -p $(XCHECK_BAD_DIR)/$*/rtl
 	cp $(BENCH_RTL) $(XCHECK_BAD_DIR)/$*/rtl/
 	sed -i "$(XCHECK_SED_$*)" $(XCHECK_BAD_DIR)/$*/rtl/$(XCHECK_FILE_$*)
-	@if cmp -s rtl/$(XCHECK_FILE_$*) $(XCHECK_BAD_DIR)/$*/rtl/$(XCHECK_FILE_$*); then \
-	  echo "xcheck-damaged: damage $* did not change rtl/$(XCHECK_FILE_$*)"; \
+	@if cmp -s $(XCHECK_RTL_DIR)/$(XCHECK_FILE_$*) $(XCHECK_BAD_DIR)/$*/rtl/$(XCHECK_FILE_$*); then \
+	  echo "xcheck-damaged: damage $* did not change $(XCHECK_RTL_DIR)/$(XCHECK_FILE_$*)"; \
 	  exit 1; \
 	fi
 	@status=0; \
