@@ -201,6 +201,7 @@ ECO_CHECK_VARS   = LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DEFS=$(ECO_BASE_DIR)/def 
                    UTIL_CHECK_DIR=$(ECO_DIR)/util_check SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
                    SCAN_FLUSH_DIR=$(ECO_DIR)/scan_flush SCAN_DAMAGED_DIR=$(ECO_DIR)/scan_flush_damaged \
                    XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_BAD_DIR=$(ECO_DIR)/xcheck_damaged \
+                   XCHECK_RTL_DIR=$(ECO_SRC)/rtl \
                    BENCH_RTL="$(ECO_BENCH_RTL)" \
                    BENCH_MODELS="$(ECO_SRC)/tb/models/kit_cells.sv $(filter-out tb/models/kit_cells.sv,$(BENCH_MODELS))"
 

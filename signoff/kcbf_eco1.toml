@@ -120,11 +120,6 @@ scheme = "qualified"
 from   = ["u_core.u_regs.ack_rdata", "u_core.u_regs.ack_status"]
 reason = "answer fields, held from the acknowledge toggle until the next request; the ring loads its reply only on the synchronized toggle"
 
-# ---------------------------------------------------------------- coverage
-[[coverage.exclude]]
-module = "kcbf_revision"
-reason = "tie cells: the revision bits are constants of the layout, so they never toggle"
-
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold   = { scan_en = 0 }
