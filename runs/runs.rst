@@ -26,6 +26,8 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 9    third_signoff              before    GDS           +0.863     0         +0.123    n/a       n/a  n/a           n/a
 10   third_signoff              8730100   sign-off      +0.782     0         +0.063    6         0    1.662         57.0 %
 11   third_signoff (release)    abc9c9c   sign-off      +1.131     0         +0.079    1         0    1.667         57.1 %
+12   eco1                       d72d002   ECO sign-off  met        0         met       n/a       n/a  n/a           n/a
+13   eco1 (release 1.1)         003e506   ECO sign-off  +1.131     0         +0.078    5         0    1.673         57.4 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -48,3 +50,10 @@ insertion delay against 3.5 ns).
 ``signoff.csv`` holds the main figures of run 11 as the sign-off command
 wrote them (``make signoff-record``). The record check holds later runs to
 within 2 % of them.
+
+Runs 12 and 13 are ECO 1 on run 11's database (``runs/eco1.rst``). Run 12
+was stopped after the timing checks, whose slack passed, and before DRC.
+Run 13's overflow is that of the incremental global route of the 556
+nets that the ECO changed: its first pass left an overflow of 76 tracks,
+and after rerouting with the nets around them 5 gcell edges stood over
+the adjusted capacity, all with free tracks.
