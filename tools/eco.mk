@@ -136,3 +136,47 @@ eco-views: eco-finish
 # The release database, where the layout has not been built yet
 $(ECO_BASE_DB):
 	$(LAYOUT_MAKE) finish
+
+# ---------------------------------------------------------------- bench damages
+# The patched bench on damaged RTL: the release 1.0 RTL, where 0x004
+# answers BAD_ADDR, and the patched RTL with MINOR 2. Each damage must fail
+# every named run.
+ECO_BENCH_DAMAGED_DIR = $(ECO_DIR)/bench_damaged
+ECO_DAMAGE_RUNS_release = workload resets ring errors
+ECO_DAMAGE_RUNS_minor   = workload resets ring
+ECO_BENCH_TB = $(ECO_SRC)/tb/kcbf_tb_pkg.sv $(ECO_SRC)/tb/kcbf_ring_peer.sv $(ECO_SRC)/tb/kcbf_tb.sv
+
+.PHONY: eco-bench-damaged
+
+eco-bench-damaged: $(ECO_DESIGN)
+	rm -rf $(ECO_BENCH_DAMAGED_DIR)
+	mkdir -p $(ECO_BENCH_DAMAGED_DIR)/release $(ECO_BENCH_DAMAGED_DIR)/minor
+	cp rtl/*.sv $(ECO_BENCH_DAMAGED_DIR)/release/
+	cp $(ECO_SRC)/rtl/*.sv $(ECO_BENCH_DAMAGED_DIR)/minor/
+	sed -i "s/REVISION_MINOR  = 8'd1;/REVISION_MINOR  = 8'd2;/" $(ECO_BENCH_DAMAGED_DIR)/minor/kcbf_regs.sv
+	! cmp -s $(ECO_SRC)/rtl/kcbf_regs.sv $(ECO_BENCH_DAMAGED_DIR)/minor/kcbf_regs.sv
+	set -e; for damage in release minor; do \
+	  rtl=$$($(PYTHON) -c "import json, sys; print(' '.join(sys.argv[2] + '/' + name.split('/')[-1] \
+	    for name in json.load(open(sys.argv[1]))['files']))" \
+	    $$( [ $$damage = release ] && echo design.json || echo $(ECO_SRC)/design.json ) $(ECO_BENCH_DAMAGED_DIR)/$$damage); \
+	  $(POPPY) verilate --binary --timing -Wno-fatal --top-module kcbf_tb -I$(ECO_BENCH_DAMAGED_DIR)/$$damage \
+	    -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) --Mdir $(ECO_BENCH_DAMAGED_DIR)/$$damage/obj -o ../kcbf_tb \
+	    $(ECO_SRC)/tb/models/kit_cells.sv $(filter-out tb/models/kit_cells.sv,$(BENCH_MODELS)) $$rtl $(ECO_BENCH_TB) \
+	    > $(ECO_BENCH_DAMAGED_DIR)/$$damage/build.log 2>&1 || { tail -20 $(ECO_BENCH_DAMAGED_DIR)/$$damage/build.log; exit 1; }; \
+	done
+	@status=0; \
+	for damage in release minor; do \
+	  runs="$(ECO_DAMAGE_RUNS_release)"; [ $$damage = minor ] && runs="$(ECO_DAMAGE_RUNS_minor)"; \
+	  for run in $$runs; do \
+	    arguments=$$($(PYTHON) -c "import json, sys; print([line for line in json.load(open(sys.argv[1]))['bench']['plusargs'] \
+	      if line.split()[0] == '+test=' + sys.argv[2]][0])" $(ECO_DESIGN) $$run); \
+	    $(ECO_BENCH_DAMAGED_DIR)/$$damage/kcbf_tb $$arguments +period_ns=10 > $(ECO_BENCH_DAMAGED_DIR)/$$damage/$$run.log 2>&1; \
+	    if grep -qx "BENCH PASS" $(ECO_BENCH_DAMAGED_DIR)/$$damage/$$run.log && \
+	       ! grep -q "BENCH FAIL" $(ECO_BENCH_DAMAGED_DIR)/$$damage/$$run.log; then \
+	      echo "$$damage $$run: passed the damaged RTL"; status=1; \
+	    else \
+	      echo "$$damage $$run: failed, as it must: $$(grep -m1 'FAIL' $(ECO_BENCH_DAMAGED_DIR)/$$damage/$$run.log | cut -c1-160)"; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
