@@ -235,6 +235,7 @@ eco-signoff: eco-source
 	$(MAKE) eco-frozen-check || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(ECO_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-equivalence || status=1; \
+	$(MAKE) eco-bench-damaged || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	exit $$status
 

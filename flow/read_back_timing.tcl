@@ -105,7 +105,8 @@ step parasitics {
 
 # A driver whose net has no load is never routed, so the extraction gives
 # it nothing, and supply nets are not extracted. Every other driver must
-# be annotated, and in full.
+# be annotated, and in full. An open output, such as a spare cell's, has
+# no net at all, which the timer reports as a net named NULL.
 set annotation [step annotation {
   report_parasitic_annotation -report_unannotated
 }]
@@ -146,7 +147,7 @@ step unannotated {
   if {$partial} {
     puts "Error: $partial drivers partly annotated"
   }
-}
+} {^Warning (101|361): read_back_timing\.tcl line 1, (object|net) 'NULL' not found\.$}
 
 # ---------------------------------------------------------------- constraints
 step constraints {
