@@ -585,6 +585,21 @@ leaves that access open, and later accesses answer BUSY until its answer
 arrives. ``RING_TIMEOUTS`` and ``CORE_RESET`` are cleared only by
 ``rst_n``. ``CORE_RESET`` has no effect while ``test_mode`` is high.
 
+7.3 Revision
+------------
+
+From release 1.1 the register file answers ``REVISION`` at address 0x004
+(interface document, 3.1). Bits 15:8 hold MAJOR and bits 7:0 MINOR, 1 and
+1 on release 1.1, so the register reads 0x00000101 from ``rst_n`` on and
+after a core reset. Its bits are not stored: the wrapper
+``kcbf_revision`` gives each bit a tie-high and a tie-low cell and wires
+the bit to one of them, so that a change of the upper metal alone can set
+another revision. The 32 cells are ``dont_touch`` and are placed beside the
+cells that read them. A write to 0x004 is ignored and answered OK,
+and during the core reset an access to it is answered RESET, as for every
+core address. On release 1.0 the address is not mapped and answers
+BAD_ADDR.
+
 8. Test
 =======
 
