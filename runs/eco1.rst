@@ -132,7 +132,10 @@ lines, 99.1 % of branches). The lines of the run, without notes::
    figures: ... cells_added=592 cells_removed=146 cells_resized=0 cells_moved=0 nets_rerouted=1039 ...
 
 The frozen check held ports, pins, pin order, outline, placement and the
-clock trees to the release DEF. Its ``except`` list allows the 146 cells
+clock trees to the release DEF. Run 13 read the table as ``make
+eco-frozen`` had renewed it from the new patch in the build folder; that
+table was committed only at edf1eeb, after the first clean-checkout run
+of release 1.1 had failed on the older one (``runs/release11.rst``). Its ``except`` list allows the 146 cells
 that the patch removed and the 60 spare flops, which it counts as new
 sinks of a clock tree although their clock pins are tied low. The fill
 cells are removed and put back in the same places, so the check sees no
