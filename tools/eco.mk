@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.mk  ECO 1 with gatesyn, laypnr and eqcheck
+# eco.mk  ECOs with gatesyn, laypnr and eqcheck
 # ============================================================================
 
 BUILD  ?= build
@@ -18,14 +18,22 @@ ECO_FINAL_DEF   = $(ECO_LAYOUT_DIR)/final.def
 ECO_FINAL_GDS   = $(ECO_LAYOUT_DIR)/final.gds
 ECO_THREADS    ?= 8
 
-# The release 1.0 database, its seal ring and its sign-off parasitics. This
-# file is read before the layout steps, so the paths are written out.
-ECO_BASE_DIR    = $(BUILD)/layout
+# The database that the ECO starts from, its seal ring and its sign-off
+# parasitics: release 1.0 for ECO 1, the ECO 1 layout for ECO 2. This file
+# is read before the layout steps, so the paths are written out.
+ECO_ORIGIN_DIR  = $(BUILD)/layout
+ifeq ($(ECO),eco1)
+ECO_BASE_DIR    = $(ECO_ORIGIN_DIR)
+ECO_BASE_SIGNOFF = $(BUILD)/signoff/layout
+else
+ECO_BASE_DIR    = $(BUILD)/eco1/layout
+ECO_BASE_SIGNOFF = $(BUILD)/signoff/eco1
+endif
 ECO_BASE_DB     = $(ECO_BASE_DIR)/results/ihp-sg13g2/kcbf/base/6_final.odb
 ECO_BASE_SDC    = $(ECO_BASE_DIR)/results/ihp-sg13g2/kcbf/base/5_route.sdc
-ECO_SEAL_GDS    = $(ECO_BASE_DIR)/sealring.gds
-ECO_SPEF_SLOW   = $(BUILD)/signoff/layout/parasitics/slow_1p08V_125C.spef
-ECO_SPEF_FAST   = $(BUILD)/signoff/layout/parasitics/fast_1p32V_m40C.spef
+ECO_SEAL_GDS    = $(ECO_ORIGIN_DIR)/sealring.gds
+ECO_SPEF_SLOW   = $(ECO_BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_FAST   = $(ECO_BASE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 ECO_SYNTH_TCL   = tools/synthesis.tcl
 ECO_SYNTH_SDC   = constraints/kcbf_flow.sdc
 
@@ -51,11 +59,14 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(ECO_SYNTH_TCL) $(ECO_SYNTH_SDC)
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(ECO_SYNTH_DIR)/synthesis.log | cut -c1-240
 
 # ---------------------------------------------------------------- patch
+# ECO 1 copies the changed cones into the database; ECO 2 builds its change
+# from the spare cells alone (eco_spares.py).
 $(ECO_WORK)/base.v: $(ECO_BASE_DB) flow/write_netlist.tcl
 	mkdir -p $(@D)
 	NETLIST_DB=$< NETLIST_FILE=$@ $(shell command -v laypnr) -threads $(ECO_THREADS) -exit \
 	  flow/write_netlist.tcl > $(ECO_WORK)/base_netlist.log 2>&1 || { tail -5 $(ECO_WORK)/base_netlist.log; exit 1; }
 
+ifeq ($(ECO),eco1)
 # The revision cells are copied whole. The request address runs through
 # all its values in the simulation that finds the changed registers.
 $(ECO_WORK)/patch.txt: $(ECO_WORK)/base.v $(ECO_NETLIST) scripts/eco_patch.py
@@ -65,10 +76,27 @@ $(ECO_WORK)/patch.txt: $(ECO_WORK)/base.v $(ECO_NETLIST) scripts/eco_patch.py
 	  || { tail -5 $(ECO_WORK)/patch.log; exit 1; }
 	grep -v '^  ' $(ECO_WORK)/patch.log
 	mv $@.new $@
+else
+# The address, the register file's state and handshake, the write flag and
+# the new register run through all their values, so that the rare CTRL
+# access terms are simulated; every patched sink is then proved.
+ECO_SPARES_EXHAUSTIVE = u_ring\.req_addr\[\d+\]\S*/Q$$|u_regs\.(state\[\d\]|ack_toggle|u_req_sync\.stage2|cfg_fb_trip)\S*/Q$$|u_ring\.req_write\S*/Q$$
+
+$(ECO_WORK)/patch.txt: $(ECO_WORK)/base.v $(ECO_NETLIST) $(ECO_BASE_DIR)/final.def eco/$(ECO).spares \
+                       scripts/eco_spares.py scripts/eco_patch.py
+	$(PYTHON) scripts/eco_spares.py --base $(ECO_WORK)/base.v --new $(ECO_NETLIST) --def $(ECO_BASE_DIR)/final.def \
+	  --plan eco/$(ECO).spares --liberty $(ECO_LIBERTY) --exhaustive '$(ECO_SPARES_EXHAUSTIVE)' \
+	  --prefix $(ECO)_ --clock-cells '^u_core\.u_regs\.' --proof $(ECO_WORK)/sinks.smt2 \
+	  --patch $@.new --record $(ECO_WORK)/spares.tsv > $(ECO_WORK)/patch.log 2>&1 \
+	  || { tail -5 $(ECO_WORK)/patch.log; exit 1; }
+	grep -v '^  ' $(ECO_WORK)/patch.log
+	mv $@.new $@
+endif
 
 # ---------------------------------------------------------------- layout
 eco-layout: $(ECO_RESULTS)/5_route.odb
 
+ifeq ($(ECO),eco1)
 $(ECO_RESULTS)/5_route.odb: $(ECO_BASE_DB) $(ECO_WORK)/patch.txt $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
                             flow/$(ECO).tcl flow/$(ECO).mk flow/routing_layers.tcl flow/metal_fill.json \
                             constraints/kcbf_func.sdc
@@ -88,12 +116,56 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_BASE_DB) $(ECO_WORK)/patch.txt $(ECO_SPEF_SLOW
 	  || { tail -20 $(ECO_WORK)/$(ECO).log; exit 1; }
 	grep -E '^(eco|spare|metal fill)' $(ECO_WORK)/$(ECO).log
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
+else
+# Three steps: the patch on the ECO 1 database, the changed nets routed in
+# a scratch design where every other net is held, and the database read
+# back from the patched DEF with that routing spliced in.
+ECO_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+           $(foreach m,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist \
+             RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT_LIB)/sg13g2_sram/lef/$(m).lef)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_BASE_DB) $(ECO_WORK)/patch.txt $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) \
+                            flow/$(ECO).tcl flow/$(ECO)_route.tcl flow/$(ECO)_timing.tcl flow/$(ECO).mk \
+                            flow/routing_layers.tcl scripts/eco_splice.py constraints/kcbf_func.sdc
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_DB_IN=$(ECO_BASE_DB) ECO_SDC=constraints/kcbf_func.sdc \
+	  ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) ECO_PATCH=$(ECO_WORK)/patch.txt \
+	  ECO_NET_LIST=$(ECO_WORK)/patched_nets.txt ECO_OPEN_PINS=$(ECO_WORK)/open_pins.txt \
+	  ECO_PATCHED_DEF=$(ECO_WORK)/patched.def \
+	  $(shell command -v laypnr) -threads $(ECO_THREADS) -exit flow/$(ECO).tcl > $(ECO_WORK)/$(ECO).log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/$(ECO).log; exit 1; }
+	grep -E '^eco' $(ECO_WORK)/$(ECO).log
+	awk '/^FILLS/ {skip = 1} !skip {print} /^END FILLS/ {skip = 0}' $(ECO_WORK)/patched.def > $(ECO_WORK)/patched_nofill.def
+	ECO_LEFS='$(ECO_LEFS)' ECO_PATCHED_DEF=$(ECO_WORK)/patched_nofill.def ECO_NET_LIST=$(ECO_WORK)/patched_nets.txt \
+	  ECO_OPEN_PINS=$(ECO_WORK)/open_pins.txt ECO_PIN_MARGIN=$(ECO_PIN_MARGIN) \
+	  ROUTING_LAYERS_TCL=flow/routing_layers.tcl \
+	  MIN_ROUTING_LAYER=$(call CONFIG_VALUE,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call CONFIG_VALUE,MAX_ROUTING_LAYER) \
+	  ROUTING_LAYER_ADJUSTMENT=$(call CONFIG_VALUE,ROUTING_LAYER_ADJUSTMENT) \
+	  ROUTING_LAYER_ADJUSTMENTS='$(call CONFIG_VALUE,ROUTING_LAYER_ADJUSTMENTS)' \
+	  ECO_DRC_REPORT=$(ECO_WORK)/route_drc.rpt ECO_ROUTED_DEF=$(ECO_WORK)/routed.def \
+	  ECO_ROUTED_LIST=$(ECO_WORK)/rerouted_nets.txt ECO_ROUTED_SHAPES=$(ECO_WORK)/routed_shapes.txt \
+	  $(shell command -v laypnr) -threads $(ECO_THREADS) -exit flow/$(ECO)_route.tcl > $(ECO_WORK)/$(ECO)_route.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/$(ECO)_route.log; exit 1; }
+	grep -E '^eco|DRT-0199|GRT-0018' $(ECO_WORK)/$(ECO)_route.log | tail -4
+	$(PYTHON) scripts/eco_splice.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def \
+	  --nets $(ECO_WORK)/rerouted_nets.txt --shapes $(ECO_WORK)/routed_shapes.txt --space $(ECO_FILL_SPACE) \
+	  --output $(ECO_WORK)/spliced.def
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 ECO_LEFS='$(ECO_LEFS)' ECO_SPLICED_DEF=$(ECO_WORK)/spliced.def \
+	  ECO_SDC=constraints/kcbf_func.sdc ECO_ANTENNA_REPORT=$(ECO_WORK)/antenna.rpt ECO_DB_OUT=$@ \
+	  $(shell command -v laypnr) -threads $(ECO_THREADS) -exit flow/$(ECO)_timing.tcl > $(ECO_WORK)/$(ECO)_timing.log 2>&1 \
+	  || { tail -20 $(ECO_WORK)/$(ECO)_timing.log; exit 1; }
+	grep -E '^worst slack|ANT-' $(ECO_WORK)/$(ECO)_timing.log
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/5_route.sdc
+endif
 
 # ---------------------------------------------------------------- finish
 # The flow's finish stage runs in a layout folder of its own, with the ECO
 # database as its routed result. The floorplan and seal ring are the
 # release's.
-ECO_LAYOUT_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DEFS=$(ECO_BASE_DIR)/def SEAL_GDS_FILE=$(ECO_SEAL_GDS)
+ECO_LAYOUT_VARS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DEFS=$(ECO_ORIGIN_DIR)/def SEAL_GDS_FILE=$(ECO_SEAL_GDS)
 
 eco-finish: $(ECO_RESULTS)/5_route.odb $(ECO_SEAL_GDS)
 	$(LAYOUT_MAKE) $(ECO_LAYOUT_VARS) eco-finish-variant
@@ -133,50 +205,74 @@ eco-views: eco-finish
 	$(LAYOUT_MAKE) $(ECO_LAYOUT_VARS) VIEWS_DIR=$(ECO_DIR)/views VIEWS_DAMAGED_DIR=$(ECO_DIR)/views_damaged \
 	  views-read
 
-# The release database, where the layout has not been built yet
+# The start database, where the layout has not been built yet
+ifeq ($(ECO),eco1)
 $(ECO_BASE_DB):
 	$(LAYOUT_MAKE) finish
+else
+$(ECO_BASE_DB) $(ECO_BASE_DIR)/final.def:
+	$(MAKE) ECO=eco1 eco-finish
+endif
 
 # ---------------------------------------------------------------- bench damages
-# The patched bench on damaged RTL: the release 1.0 RTL, where 0x004
-# answers BAD_ADDR, and the patched RTL with MINOR 2. Each damage must fail
-# every named run.
+# The patched bench on damaged RTL, where every named run must fail. ECO 1:
+# the release 1.0 RTL, where 0x004 answers BAD_ADDR, and the patched RTL
+# with MINOR 2. ECO 2: the ECO 1 RTL, the patched RTL with the trip
+# condition inverted, and the patched RTL with MINOR 1.
 ECO_BENCH_DAMAGED_DIR = $(ECO_DIR)/bench_damaged
-ECO_DAMAGE_RUNS_release = workload resets ring errors
-ECO_DAMAGE_RUNS_minor   = workload resets ring
 ECO_BENCH_TB = $(ECO_SRC)/tb/kcbf_tb_pkg.sv $(ECO_SRC)/tb/kcbf_ring_peer.sv $(ECO_SRC)/tb/kcbf_tb.sv
+
+ECO_DAMAGES_eco1        = release minor
+ECO_DAMAGE_SOURCE_release = rtl
+ECO_DAMAGE_DESIGN_release = design.json
+ECO_DAMAGE_EDIT_release   =
+ECO_DAMAGE_RUNS_release   = workload resets ring errors
+ECO_DAMAGE_SOURCE_minor   = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_minor   = $(ECO_SRC)/design.json
+ECO_DAMAGE_EDIT_minor     = s/REVISION_MINOR  = 8'd1;/REVISION_MINOR  = 8'd2;/
+ECO_DAMAGE_RUNS_minor     = workload resets ring
+
+ECO_DAMAGES_eco2          = eco1 trip minor1
+ECO_DAMAGE_SOURCE_eco1    = $(BUILD)/eco1/src/rtl
+ECO_DAMAGE_DESIGN_eco1    = $(BUILD)/eco1/src/design.json
+ECO_DAMAGE_EDIT_eco1      =
+ECO_DAMAGE_RUNS_eco1      = trip workload resets ring errors
+ECO_DAMAGE_SOURCE_trip    = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_trip    = $(ECO_SRC)/design.json
+ECO_DAMAGE_EDIT_trip      = s/assign fb_trip_hit  = fb_trip_next \&\& stat_marker_err;/assign fb_trip_hit  = fb_trip_next \&\& !stat_marker_err;/
+ECO_DAMAGE_RUNS_trip      = trip resets errors
+ECO_DAMAGE_SOURCE_minor1  = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_minor1  = $(ECO_SRC)/design.json
+ECO_DAMAGE_EDIT_minor1    = s/REVISION_MINOR  = 8'd2;/REVISION_MINOR  = 8'd1;/
+ECO_DAMAGE_RUNS_minor1    = trip workload resets ring
 
 .PHONY: eco-bench-damaged
 
 eco-bench-damaged: $(ECO_DESIGN)
 	rm -rf $(ECO_BENCH_DAMAGED_DIR)
-	mkdir -p $(ECO_BENCH_DAMAGED_DIR)/release $(ECO_BENCH_DAMAGED_DIR)/minor
-	cp rtl/*.sv $(ECO_BENCH_DAMAGED_DIR)/release/
-	cp $(ECO_SRC)/rtl/*.sv $(ECO_BENCH_DAMAGED_DIR)/minor/
-	sed -i "s/REVISION_MINOR  = 8'd1;/REVISION_MINOR  = 8'd2;/" $(ECO_BENCH_DAMAGED_DIR)/minor/kcbf_regs.sv
-	! cmp -s $(ECO_SRC)/rtl/kcbf_regs.sv $(ECO_BENCH_DAMAGED_DIR)/minor/kcbf_regs.sv
-	set -e; for damage in release minor; do \
+	set -e; $(foreach damage,$(ECO_DAMAGES_$(ECO)), \
+	  mkdir -p $(ECO_BENCH_DAMAGED_DIR)/$(damage); \
+	  cp $(ECO_DAMAGE_SOURCE_$(damage))/*.sv $(ECO_BENCH_DAMAGED_DIR)/$(damage)/; \
+	  $(if $(ECO_DAMAGE_EDIT_$(damage)), \
+	    sed -i "$(ECO_DAMAGE_EDIT_$(damage))" $(ECO_BENCH_DAMAGED_DIR)/$(damage)/kcbf_regs.sv; \
+	    ! cmp -s $(ECO_SRC)/rtl/kcbf_regs.sv $(ECO_BENCH_DAMAGED_DIR)/$(damage)/kcbf_regs.sv;) \
 	  rtl=$$($(PYTHON) -c "import json, sys; print(' '.join(sys.argv[2] + '/' + name.split('/')[-1] \
-	    for name in json.load(open(sys.argv[1]))['files']))" \
-	    $$( [ $$damage = release ] && echo design.json || echo $(ECO_SRC)/design.json ) $(ECO_BENCH_DAMAGED_DIR)/$$damage); \
-	  $(POPPY) verilate --binary --timing -Wno-fatal --top-module kcbf_tb -I$(ECO_BENCH_DAMAGED_DIR)/$$damage \
-	    -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) --Mdir $(ECO_BENCH_DAMAGED_DIR)/$$damage/obj -o ../kcbf_tb \
+	    for name in json.load(open(sys.argv[1]))['files']))" $(ECO_DAMAGE_DESIGN_$(damage)) $(ECO_BENCH_DAMAGED_DIR)/$(damage)); \
+	  $(POPPY) verilate --binary --timing -Wno-fatal --top-module kcbf_tb -I$(ECO_BENCH_DAMAGED_DIR)/$(damage) \
+	    -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) --Mdir $(ECO_BENCH_DAMAGED_DIR)/$(damage)/obj -o ../kcbf_tb \
 	    $(ECO_SRC)/tb/models/kit_cells.sv $(filter-out tb/models/kit_cells.sv,$(BENCH_MODELS)) $$rtl $(ECO_BENCH_TB) \
-	    > $(ECO_BENCH_DAMAGED_DIR)/$$damage/build.log 2>&1 || { tail -20 $(ECO_BENCH_DAMAGED_DIR)/$$damage/build.log; exit 1; }; \
-	done
+	    > $(ECO_BENCH_DAMAGED_DIR)/$(damage)/build.log 2>&1 || { tail -20 $(ECO_BENCH_DAMAGED_DIR)/$(damage)/build.log; exit 1; };)
 	@status=0; \
-	for damage in release minor; do \
-	  runs="$(ECO_DAMAGE_RUNS_release)"; [ $$damage = minor ] && runs="$(ECO_DAMAGE_RUNS_minor)"; \
-	  for run in $$runs; do \
+	$(foreach damage,$(ECO_DAMAGES_$(ECO)), \
+	  for run in $(ECO_DAMAGE_RUNS_$(damage)); do \
 	    arguments=$$($(PYTHON) -c "import json, sys; print([line for line in json.load(open(sys.argv[1]))['bench']['plusargs'] \
 	      if line.split()[0] == '+test=' + sys.argv[2]][0])" $(ECO_DESIGN) $$run); \
-	    $(ECO_BENCH_DAMAGED_DIR)/$$damage/kcbf_tb $$arguments +period_ns=10 > $(ECO_BENCH_DAMAGED_DIR)/$$damage/$$run.log 2>&1; \
-	    if grep -qx "BENCH PASS" $(ECO_BENCH_DAMAGED_DIR)/$$damage/$$run.log && \
-	       ! grep -q "BENCH FAIL" $(ECO_BENCH_DAMAGED_DIR)/$$damage/$$run.log; then \
-	      echo "$$damage $$run: passed the damaged RTL"; status=1; \
+	    $(ECO_BENCH_DAMAGED_DIR)/$(damage)/kcbf_tb $$arguments +period_ns=10 > $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$$run.log 2>&1; \
+	    if grep -qx "BENCH PASS" $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$$run.log && \
+	       ! grep -q "BENCH FAIL" $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$$run.log; then \
+	      echo "$(damage) $$run: passed the damaged RTL"; status=1; \
 	    else \
-	      echo "$$damage $$run: failed, as it must: $$(grep -m1 'FAIL' $(ECO_BENCH_DAMAGED_DIR)/$$damage/$$run.log | cut -c1-160)"; \
+	      echo "$(damage) $$run: failed, as it must: $$(grep -m1 'FAIL' $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$$run.log | cut -c1-160)"; \
 	    fi; \
-	  done; \
-	done; \
+	  done;) \
 	exit $$status

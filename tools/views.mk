@@ -48,7 +48,7 @@ define views-session
 endef
 
 # make views brings the layout up to date first, and the GDS is the one
-# that the sign-off judges. The views of the ECO 1 layout follow.
+# that the sign-off judges. The views of the ECO 1 and ECO 2 layouts follow.
 .PHONY: views views-read views-files views-damaged
 
 views-files: $(VIEWS_GDS) $(VIEWS_DESIGN) $(VIEWS_SDCS) $(VIEWS_TIMING)
@@ -123,6 +123,7 @@ views:
 	$(LAYOUT_MAKE) finish
 	$(LAYOUT_MAKE) views-read
 	$(LAYOUT_MAKE) eco-views
+	$(LAYOUT_MAKE) ECO=eco2 eco-views
 
 views-read: $(VIEWS_READS)
 	@echo "---- views in $(VIEWS_DIR)"
