@@ -154,11 +154,12 @@ Address          Name                 Type  Reset       Fields
 0x000            ID                   RO    0x4B434246  chip identifier
 0x001            CONFIG               RO    L           bits 3:0: ``NUM_LANES``
 0x002            CTRL                 RW    0           bit 0 FB_ON, bit 1 EXC_ON0, bit 2 EXC_ON1,
-                                                        bit 3 CAPTURE_AUTO, bit 8 REALIGN (reads 0)
+                                                        bit 3 CAPTURE_AUTO, bit 4 FB_TRIP (note 3),
+                                                        bit 8 REALIGN (reads 0)
 0x003            STATUS               RO/W1C 0          bit 0 ALIGNED, bit 1 MARKER_ERR (write 1 clears),
                                                         bit 2 CAPTURE_BUSY, bit 3 XFORM_BUSY,
                                                         bit 4 FIT_BUSY, bit 5 TABLE_BUSY
-0x004            REVISION             RO    0x00000101  bits 15:8 MAJOR, bits 7:0 MINOR (note 2)
+0x004            REVISION             RO    0x00000102  bits 15:8 MAJOR, bits 7:0 MINOR (note 2)
 0x005            MARKER_ERRORS        RO    0           bits 15:0, saturating
 0x006            TRIGGER_IGNORED      RO    0           bits 15:0, saturating
 0x007            OVERRUNS             RO    0           bits 15:0, saturating
@@ -191,13 +192,29 @@ Address          Name                 Type  Reset       Fields
 
 Note 1: 320, 224, 160 or 144 for 2, 3, 4 or 5 lanes.
 
-Note 2: ``REVISION`` exists from release 1.1 on and reads 1.1 there. On a
-release 1.0 die address 0x004 is not mapped and answers BAD_ADDR, so
-software tells the two apart by the status of that read. The value is set
-by tie cells in the layout and is not a register: it reads the same right
-after ``rst_n`` and after a core reset. Like every read-only register, a
-write to it is ignored and answered OK, and during the core reset an
-access to it is answered RESET.
+Note 2: ``REVISION`` exists from release 1.1 on. It reads 0x00000101
+(1.1) on a release 1.1 die and 0x00000102 (1.2) on a release 1.2 die. On
+a release 1.0 die address 0x004 is not mapped and answers BAD_ADDR, so
+software tells the three apart by the status and value of that read. The
+value is set by tie cells in the layout and is not a register: it reads
+the same right after ``rst_n`` and after a core reset. Like every
+read-only register, a write to it is ignored and answered OK, and during
+the core reset an access to it is answered RESET.
+
+Note 3: ``FB_TRIP`` exists from release 1.2 on; on release 1.0 and 1.1
+dies bit 4 of ``CTRL`` is not stored and reads 0. While ``FB_TRIP`` and
+``STATUS.MARKER_ERR`` are both 1, ``FB_ON`` is cleared, reads 0, and a
+write of ``FB_ON`` = 1 does not take. The register file samples
+``MARKER_ERR`` at every qclk edge, so ``FB_ON`` is cleared 2 to 5 bclk
+cycles after the ADC sample that carries the marker error, and the drive
+stops adding the filter term at the next turn whose configuration copy
+follows (datasheet, section 4.7, for the bound). Once software has
+cleared ``MARKER_ERR`` (write 1 to ``STATUS`` bit 1), a later write of
+``FB_ON`` takes as before. With ``FB_TRIP`` at 0 the chip behaves as
+release 1.1. ``rst_n`` and the core reset clear ``FB_TRIP`` with the rest
+of ``CTRL``. A write of ``CTRL`` counts with the ``FB_TRIP`` value that it
+writes: written together with ``FB_ON`` = 1 while ``MARKER_ERR`` is 1,
+``FB_TRIP`` = 1 leaves ``FB_ON`` at 0, and ``FB_TRIP`` = 0 lets it take.
 
 The configuration registers are read by the bclk logic at the start of
 every turn, so all bunches of a turn use one set. ``MODE_TABLE``,
@@ -239,6 +256,18 @@ Ring write to CTRL.REALIGN while         The counter returns to SEEK, the runnin
 a capture runs
 Register write and the turn start        A write that lands before the first cycle of a turn is used from
                                          that turn, otherwise from the next.
+Ring write of ``CTRL`` with ``FB_ON`` =  The trip wins: ``FB_ON`` stays 0 if the write leaves ``FB_TRIP``
+1 in the qclk cycle in which the trip    at 1, and takes the written 1 if the write sets ``FB_TRIP`` to 0
+clears it                                (note 3 of 3.1). ``FB_TRIP`` takes the written value either way.
+``FB_TRIP`` written to 1 while           ``FB_ON`` is 0 from that write on, whatever value of ``FB_ON``
+``MARKER_ERR`` is already 1              the write carries; the drive takes the 0 at the next turn start.
+Clear of ``MARKER_ERR`` in the cycle     The new error wins: ``MARKER_ERR`` stays 1, so the trip stays in
+of a new marker error                    force and ``FB_ON`` stays 0. Software clears it again later.
+Trip during a capture                    The marker error aborts the capture as above; the trip changes
+                                         nothing in capture, transform or fit, and ``FB_ON`` = 0 takes
+                                         effect at the next turn start as any ``FB_ON`` write does.
+Read of ``CTRL`` during the core reset   Answered RESET, not done. The first read after the core reset
+                                         returns 0: ``FB_TRIP`` and ``FB_ON`` are cleared with ``CTRL``.
 =======================================  ===================================================================
 
 4.2 Posted table writes

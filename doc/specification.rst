@@ -79,6 +79,9 @@ Release  ECO    Change                                                 Base laye
 1.0      \-     first release                                          new
 1.1      1      ``REVISION`` register at 0x004 (interface document,    changed
                 3.1), spare-cell groups (11.4)
+1.2      2      ``CTRL.FB_TRIP`` feedback trip (4.7), ``REVISION``     unchanged
+                reads 1.2; built from spare cells and the revision
+                tie cells by changes of Metal1 to Metal5 alone
 =======  =====  =====================================================  =============
 
 ECO 1 is the last change that may add cells. Later ECOs are metal-only and
@@ -398,6 +401,41 @@ delay of ``dac_clk`` at the pins. The bench figure ``latency_cycles`` is
 adds about one cycle, 7.43 cycles in all, within the limit of 10 bclk
 cycles.
 
+4.7 Feedback trip
+-----------------
+
+From release 1.2 on, bit 4 of ``CTRL``, ``FB_TRIP``, lets the chip stop
+the feedback on a marker error (interface document, 3.1, note 3). The
+register file runs on qclk and samples ``MARKER_ERR`` at each qclk edge;
+while ``FB_TRIP`` and ``MARKER_ERR`` are both 1 it clears ``FB_ON``. The
+drive copies ``FB_ON`` once a turn, at edge -4 of the bunch-0 sample
+(the configuration copy of section 4.5), and uses the copy for every
+sample of that turn.
+
+In the numbering of section 4.1, let sample n0 carry the marker error
+(a marker at a count other than 0, or count 0 without a marker). The ADC
+registers load it at edge 1, ``MARKER_ERR`` is set at edge 2, and the first
+qclk edge after edge 2, edge q with q from 3 to 6, clears ``FB_ON``. A copy
+taken at edge q itself still sees the old value. The first DAC word
+without the filter term is that of the first bunch-0 sample m whose copy
+edge comes after edge q:
+
+    m - n0 >= q + 5,   so   8 <= m - n0 <= 186
+
+m - n0 is 176 when the marker is missing, since sample n0 is itself a
+bunch-0 sample. The DAC register loads the word of sample m at its edge 6,
+that is m - n0 + 5 bclk cycles after the ADC registers loaded sample n0:
+at most 191 cycles, and 181 when the marker is missing. The DAC samples
+it half a cycle later (section 4.6). Every sample before m still has the
+filter term where ``FB_EN`` is set, computed with the bunch count as it
+stands; the counter is not moved by a single marker error (section 4.2).
+A marker seen at the same wrong count on two turns moves the counter to
+CHECK, where the DAC word is 0 whatever ``FB_ON`` holds.
+
+``FB_TRIP`` is a register of the register file that release 1.2 builds
+from a spare flop (section 11.4). No spare flop has a scan input, so it
+lies outside the scan chains (section 8.1).
+
 5. Capture and transform
 ========================
 
@@ -590,12 +628,14 @@ arrives. ``RING_TIMEOUTS`` and ``CORE_RESET`` are cleared only by
 
 From release 1.1 the register file answers ``REVISION`` at address 0x004
 (interface document, 3.1). Bits 15:8 hold MAJOR and bits 7:0 MINOR, 1 and
-1 on release 1.1, so the register reads 0x00000101 from ``rst_n`` on and
-after a core reset. Its bits are not stored: the wrapper
+1 on release 1.1 and 1 and 2 on release 1.2, so the register reads
+0x00000101 or 0x00000102 from ``rst_n`` on and after a core reset. Its bits are not stored: the wrapper
 ``kcbf_revision`` gives each bit a tie-high and a tie-low cell and wires
 the bit to one of them, so that a change of the upper metal alone can set
 another revision. The 32 cells are ``dont_touch`` and are placed beside the
-cells that read them. A write to 0x004 is ignored and answered OK,
+cells that read them. Release 1.2 moved bit 0 from its tie-high to its
+tie-low cell and bit 1 from its tie-low to its tie-high cell, in metal
+alone. A write to 0x004 is ignored and answered OK,
 and during the core reset an access to it is answered RESET, as for every
 core address. On release 1.0 the address is not mapped and answers
 BAD_ADDR.
@@ -618,6 +658,15 @@ ends on a ring register, which runs on rclk in operation. No chain ends on
 the first stage of a synchronizer. The 4,212 flops are cut into four
 chains of 1,053, and a shift takes 1,053 cycles. In the RTL ``scan_out``
 is driven low.
+
+From release 1.2 on the ``FB_TRIP`` register (section 4.7) is a spare
+flop without a scan input, outside the chains, clocked by qclk in both
+modes. Scan therefore neither sets nor observes it: stuck-at faults of
+that flop, of its load multiplexer and of the gates that clear ``FB_ON``
+on a trip are not tested by the scan patterns, and in shift and capture
+its state is whatever the functional inputs give, reset by ``rst_n``. The
+``FB_ON`` register itself stays in its chain, and the gates that the trip
+added in front of it are observed there only through ``FB_ON``'s capture.
 
 9. Memories
 ===========
@@ -837,6 +886,28 @@ placed cells of release 1.0 and 0.21 % of the core area. The picture of
 the release 1.1 layout with the groups marked is in the ECO 1 run record.
 Where the legalizer found no free site at a group's centre, its cells
 stand in the nearest free sites of the same rows.
+
+Release 1.2 uses seven spare cells of two groups and the revision tie
+cells of bits 0 and 1, listed below. Each gate is the nearest free spare
+of its kind to the pins that it joins. The ``FB_TRIP`` flop takes its
+clock from the qclk leaf net that drives register file flops beside it
+(six sinks before, seven after) and its reset from the register file's
+reset net there, with no buffer added. The groups' unused cells keep their
+ties, and 23 groups are untouched.
+
+==========================  ====================  =====  ========================================
+Function                    Cell                  Group  Inputs
+==========================  ====================  =====  ========================================
+``FB_TRIP`` register        ``sg13g2_dfrbpq_1``   g26    D from the load multiplexer
+load multiplexer            ``sg13g2_mux2_1``     g17    own Q, ``req_wdata[4]``, CTRL write
+trip clear                  ``sg13g2_nand2_1``    g17    multiplexer output, ``MARKER_ERR``
+``FB_ON`` next state        ``sg13g2_and2_1``     g17    former ``FB_ON`` input, trip clear
+read request                ``sg13g2_xor2_1``     g26    request, write request
+CTRL read                   ``sg13g2_and2_1``     g26    address 0x002, read request
+answer bit 4                ``sg13g2_mux2_1``     g26    former answer input, ``FB_TRIP``
+``REVISION`` bit 0          ``g_bit[0].u_low``    \-     moved from ``u_high``
+``REVISION`` bit 1          ``g_bit[1].u_high``   \-     moved from ``u_low``
+==========================  ====================  =====  ========================================
 
 12. Power grid and clock tree
 =============================
