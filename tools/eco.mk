@@ -188,10 +188,12 @@ eco-finish-variant:
 	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
 	$(LAYOUT_MAKE) $(ECO_LAYOUT_VARS) $(FINAL_GDS)
 
-eco-picture: eco-finish scripts/spare_map.py
+eco-picture: eco-finish scripts/spare_map.py scripts/eco_net_map.py
 	$(LAYOUT_MAKE) $(ECO_LAYOUT_VARS) FINAL_DEF=$(ECO_FINAL_DEF) routed-picture
 	$(PYTHON) scripts/spare_map.py $(ECO_FINAL_DEF) --lef $(KIT_LIB)/sg13g2_sram/lef/*.lef \
-	  --output $(ECO_LAYOUT_DIR)/spares.svg
+	  $(if $(filter-out eco1,$(ECO)),--used $(ECO_WORK)/spares.tsv) --output $(ECO_LAYOUT_DIR)/spares.svg
+	$(if $(filter-out eco1,$(ECO)),$(PYTHON) scripts/eco_net_map.py $(ECO_FINAL_DEF) --nets $(ECO_WORK)/rerouted_nets.txt \
+	  --lef $(KIT_LIB)/sg13g2_sram/lef/*.lef --output $(ECO_LAYOUT_DIR)/nets.svg)
 
 # ---------------------------------------------------------------- equivalence
 # The final ECO netlist against the patched RTL
@@ -236,15 +238,15 @@ ECO_DAMAGES_eco2          = eco1 trip minor1
 ECO_DAMAGE_SOURCE_eco1    = $(BUILD)/eco1/src/rtl
 ECO_DAMAGE_DESIGN_eco1    = $(BUILD)/eco1/src/design.json
 ECO_DAMAGE_EDIT_eco1      =
-ECO_DAMAGE_RUNS_eco1      = trip workload resets ring errors
+ECO_DAMAGE_RUNS_eco1      = markers,trip workload resets ring errors
 ECO_DAMAGE_SOURCE_trip    = $(ECO_SRC)/rtl
 ECO_DAMAGE_DESIGN_trip    = $(ECO_SRC)/design.json
 ECO_DAMAGE_EDIT_trip      = s/assign fb_trip_hit  = fb_trip_next \&\& stat_marker_err;/assign fb_trip_hit  = fb_trip_next \&\& !stat_marker_err;/
-ECO_DAMAGE_RUNS_trip      = trip resets errors
+ECO_DAMAGE_RUNS_trip      = markers,trip resets errors
 ECO_DAMAGE_SOURCE_minor1  = $(ECO_SRC)/rtl
 ECO_DAMAGE_DESIGN_minor1  = $(ECO_SRC)/design.json
 ECO_DAMAGE_EDIT_minor1    = s/REVISION_MINOR  = 8'd2;/REVISION_MINOR  = 8'd1;/
-ECO_DAMAGE_RUNS_minor1    = trip workload resets ring
+ECO_DAMAGE_RUNS_minor1    = markers,trip workload resets ring
 
 .PHONY: eco-bench-damaged
 
