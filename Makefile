@@ -227,12 +227,20 @@ ECO_CHECK_VARS   = LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DEFS=$(ECO_ORIGIN_DIR)/de
 
 eco-source: $(ECO_DESIGN)
 
-# The ECO starts from the parasitics of the release sign-off. Where that
-# run is missing, they are extracted by the sign-off command alone.
+# The ECO starts from the parasitics of its start layout's sign-off. Where
+# that run is missing, they are extracted by the sign-off command alone.
+ifeq ($(ECO),eco1)
 $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST):
 	$(MAKE) finish
 	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(SIGNOFF_DIR)
 	test -f $@
+else
+$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST):
+	$(MAKE) ECO=eco1 eco-finish
+	$(MAKE) ECO=eco1 eco-source
+	$(SIGNOFF) run signoff/kcbf_eco1.toml --only parasitics --out $(ECO_BASE_SIGNOFF)
+	test -f $@
+endif
 
 # Each ECO's patch applies on top of the ones before it.
 ECO_PATCHES_eco1 = eco/eco1.patch
@@ -306,13 +314,24 @@ eco-frozen-check: $(ECO_WORK)/patch.txt
 	cmp $(ECO_WORK)/frozen.toml $(ECO_FROZEN) || \
 	  { echo "$(ECO_FROZEN) is stale: make eco-frozen renews it"; exit 1; }
 
-# The record check holds the ECO to the release's figures: its rows in
-# runs/signoff.csv are copies of the release rows.
+# The record check holds the ECO to the release's figures. ECO 1's rows in
+# runs/signoff.csv are copies of the release 1.0 rows. ECO 2's take the
+# same figures as measured on the release 1.1 layout, from the ECO 1
+# sign-off report of the build.
 ECO_BASELINE_eco1 = kcbf-layout
 ECO_BASELINE_eco2 = kcbf-eco1
 
 eco-record-baseline:
+ifeq ($(ECO),eco1)
 	awk -F, -v OFS=, '$$1 == "$(ECO_BASELINE_$(ECO))" { print "kcbf-$(ECO)", $$2, $$3 }' runs/signoff.csv > $(BUILD)/eco_record.csv
+else
+	$(PYTHON) -c 'import csv, json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  rows = [row for row in csv.reader(open("runs/signoff.csv")) if row[0] == sys.argv[2]]; \
+	  missing = [row[1] for row in rows if row[1] not in figures]; \
+	  missing and sys.exit("figures missing from the report: " + " ".join(missing)); \
+	  print("\n".join("%s,%s,%.6g" % (sys.argv[3], row[1], figures[row[1]]) for row in rows))' \
+	  $(BUILD)/signoff/eco1/report.json $(ECO_BASELINE_$(ECO)) kcbf-$(ECO) > $(BUILD)/eco_record.csv
+endif
 	test -s $(BUILD)/eco_record.csv
 	grep -v '^kcbf-$(ECO),' runs/signoff.csv > $(BUILD)/record.csv
 	cat $(BUILD)/eco_record.csv >> $(BUILD)/record.csv

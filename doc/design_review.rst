@@ -103,7 +103,52 @@ L3     The core reset's stated minimum of 8 rclk        medium    The minimum is
        tested.
 =====  ===============================================  ========  ===============================================  ================================
 
-4. Other findings adopted
+4. Findings of the ECO review
+=============================
+
+ECO 1 as built and the plan of ECO 2 were reviewed against the
+requirements, the datasheet and the interface document before the ECO 2
+stage was written, by working the cases below through them: a marker
+error in the cycle of a ``CTRL`` write, the trip across the bclk to qclk
+crossing, a core reset during a trip, spare reach and wire length at the
+slow corner, hold at the new qclk sink at the fast corner, and the
+unscanned flop in scan. The review found no fault in the function of
+either release; the bound of the datasheet (4.7) recomputed from the RTL
+held. The faults below are in the plans, the targets and the documents.
+
+=====  ===============================================  ========  ===============================================  ================================
+No.    Failing case                                     Severity  Fix                                              Covered by
+=====  ===============================================  ========  ===============================================  ================================
+E1     The sign-off counts a cell only while one of     medium    The ECO 2 targets count placed cells (0          sign-off frozen check of the
+       its pins is connected, so the ECO 2 tie moves              added, removed, moved, resized by the            ECO 2 layout (run 14)
+       read as 2 cells added and 2 removed on a                   base-layer check), and the record gives the
+       correct layout, and ECO 1's 592 added cells                sign-off's count beside it; the ECO 1 figure
+       were 638 placed (46 without a connection).                 is explained in the ECO plans and README.
+E2     A ``CTRL`` read answered at the qclk edge that   low       Note 3 and a new outcome row say that read       the review's own case only; the
+       clears ``FB_ON`` returns ``FB_ON`` = 1, against            returns the old ``FB_ON``.                       testbench does not place it
+       "reads 0" in the interface document.
+E3     A ``MARKER_ERR`` clear answered at qclk edge Q0  low       The outcome row states the rule in bclk edges.   the review's own cases only; the
+       wipes an error set at Q0 and releases the                                                                   testbench does not place them
+       trip; "the new error wins" held only from
+       Q0 + 1.
+E4     The turn start was not defined, and the          low       Datasheet 4.5 describes the configuration copy   ``markers,trip`` (the bound
+       datasheet cited a configuration copy that 4.5              at edge -4 of the bunch-0 sample, and the        check rests on the copy edge)
+       did not describe, so a write answered at edges            outcome row uses it as the turn start.
+       -4 to 0 of a bunch-0 sample met the wrong row.
+E5     The plan put the register file in one band,      low       The plan is corrected; the net runs about 480    ECO 2 electrical and slack
+       but ``cfg_fb_on`` stands in the filter band and            um and needs no buffer on its 40 ns path.        checks (run 14)
+       the CTRL decode in the fit band, so one patch
+       net crosses the history RAM row.
+E6     Datasheet 8.1 named only ``FB_ON``'s capture     low       8.1 names both captures as unknown to a          none, the patterns are not
+       as seeing the trip logic; ``ack_rdata[4]``                 pattern and the parts that scan does test.       generated in this project
+       captures ``FB_TRIP`` too, and part of the logic
+       called untested is testable.
+E7     The ECO 1 plan said simulation found the 16      low       The plan names the tie-cell reach rule.          not needed, the equivalence
+       changed answer bits, but it separates only 2                                                                proof of the ECO 1 netlist
+       of them and ``ack_status[2]``.
+=====  ===============================================  ========  ===============================================  ================================
+
+5. Other findings adopted
 =========================
 
 The findings below were adopted without a dedicated run.

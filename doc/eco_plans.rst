@@ -31,15 +31,21 @@ change reaches the layout, with the figures it rests on.
 
 The RTL change was synthesized with the release script. A patch program
 found the registers whose next state changed (the 16 low bits of the
-answer register and one status bit) by simulation of the routed netlist
-against the new netlist, with the request address running through every
-value, and copied their fan-in cones from the new netlist into the routed
-database. A cone is cut at a database net that the SMT solver proved to
+answer register and one status bit) and copied their fan-in cones from
+the new netlist into the routed database. Simulation of the routed
+netlist against the new netlist, with the request address running
+through every value, separates only ``ack_rdata[0]``, ``ack_rdata[8]``
+and ``ack_status[2]``; the other 14 answer bits load 0 at every address
+in both, and were taken because the revision tie cells reach them. A cone is cut at a database net that the SMT solver proved to
 carry the same function. The cells left without load were removed. The
 stage placed the new cells and the spare groups with every release cell
 locked, repaired slew and fanout with release cells and untouched nets
-held, and routed the nets whose pins changed incrementally. Added 592
-cells, removed 146, moved 0; 1,039 nets rerouted by the sign-off's count
+held, and routed the nets whose pins changed incrementally. The layout
+gained 638 cells (203 patch cells, 420 spare cells and 15 repair
+buffers) and lost 146; none moved. The sign-off counts 592 added, since
+its frozen check counts only cells with a connected pin, and leaves out
+the 30 spare tie-high cells and the 16 unused revision tie cells. 1,039
+nets were rerouted by the sign-off's count
 (556 touched by the stage, the rest moved by the router). Slack +1.131 ns
 setup and +0.078 ns hold (release 1.0: +1.131 and +0.079). The
 equivalence tool proved the ECO 1 netlist equal to the ECO 1 RTL.
@@ -134,9 +140,17 @@ of the ECO 2 netlist with the ECO 2 RTL.
 2.5 Risks seen in the plan
 --------------------------
 
-* Spare reach: the register file's cells lie in one band; the nearest
-  groups are up to about 200 um from a register, so a patch wire may be
-  a few hundred um long at the slow corner.
+* Spare reach: the register file's flops stand in two bands. 485 of its
+  662 flops, ``cfg_fb_on`` among them, are in the filter band, and the
+  answer register and the CTRL decode in the fit band, so the patch uses
+  a group in each and one net crosses the row of ``u_hist_ram[1:2]``
+  (about 480 um straight, up to 960 um round the RAMs). On a 40 ns
+  qclk-to-qclk path and at about 0.1 to 0.2 pF it needs no buffer.
+* Cell counts: the sign-off's frozen check counts a cell only while one
+  of its pins is connected, so the revision tie cells that gain or lose
+  their only connection show as 2 cells added and 2 removed, although
+  every cell stays where it was. The base-layer comparison judges the
+  metal-only property.
 * Hold at the new qclk sink at the fast corner: the ``FB_TRIP`` D input
   comes from its own Q through one multiplexer, and from ``req_wdata[4]``,
   an rclk register held stable across the handshake.

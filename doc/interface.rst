@@ -203,12 +203,14 @@ the core reset an access to it is answered RESET.
 
 Note 3: ``FB_TRIP`` exists from release 1.2 on; on release 1.0 and 1.1
 dies bit 4 of ``CTRL`` is not stored and reads 0. While ``FB_TRIP`` and
-``STATUS.MARKER_ERR`` are both 1, ``FB_ON`` is cleared, reads 0, and a
-write of ``FB_ON`` = 1 does not take. The register file samples
-``MARKER_ERR`` at every qclk edge, so ``FB_ON`` is cleared 2 to 5 bclk
-cycles after the ADC sample that carries the marker error, and the drive
-stops adding the filter term at the next turn whose configuration copy
-follows (datasheet, section 4.7, for the bound). Once software has
+``STATUS.MARKER_ERR`` are both 1, the register file clears ``FB_ON`` at
+every qclk edge, and a write of ``FB_ON`` = 1 does not take. It samples
+``MARKER_ERR`` at each qclk edge, so ``FB_ON`` is cleared 2 to 5 bclk
+cycles after the ADC registers load the sample that carries the marker
+error. A read answered at the qclk edge that clears ``FB_ON`` still
+returns ``FB_ON`` = 1; reads answered later return 0. The drive stops
+adding the filter term from the next configuration copy (datasheet,
+sections 4.5 and 4.7, for the bound). Once software has
 cleared ``MARKER_ERR`` (write 1 to ``STATUS`` bit 1), a later write of
 ``FB_ON`` takes as before. With ``FB_TRIP`` at 0 the chip behaves as
 release 1.1. ``rst_n`` and the core reset clear ``FB_TRIP`` with the rest
@@ -254,15 +256,24 @@ Ring access after a time-out, before     Answered BUSY, not done.
 the late answer
 Ring write to CTRL.REALIGN while         The counter returns to SEEK, the running capture is aborted.
 a capture runs
-Register write and the turn start        A write that lands before the first cycle of a turn is used from
-                                         that turn, otherwise from the next.
-Ring write of ``CTRL`` with ``FB_ON`` =  The trip wins: ``FB_ON`` stays 0 if the write leaves ``FB_TRIP``
-1 in the qclk cycle in which the trip    at 1, and takes the written 1 if the write sets ``FB_TRIP`` to 0
-clears it                                (note 3 of 3.1). ``FB_TRIP`` takes the written value either way.
+Register write and the turn start        The turn start is the configuration copy at edge -4 of the
+                                         bunch-0 sample (datasheet, 4.5). A write answered at a qclk edge
+                                         before it is used from that turn, otherwise from the next.
+Ring write of ``CTRL`` with ``FB_ON`` =  The write's own ``FB_TRIP`` bit decides: ``FB_ON`` stays 0 if the
+1 in the qclk cycle in which the trip    write leaves ``FB_TRIP`` at 1, and takes the written 1 if the
+clears it                                write sets ``FB_TRIP`` to 0 (note 3 of 3.1). ``FB_TRIP`` takes the
+                                         written value either way.
+Ring read of ``CTRL`` at the qclk edge   The read returns the old ``FB_ON`` (1) with ``FB_TRIP`` = 1, since
+that clears ``FB_ON``                    the answer and ``FB_ON`` load at the same edge. Reads answered at
+                                         later edges return ``FB_ON`` = 0.
 ``FB_TRIP`` written to 1 while           ``FB_ON`` is 0 from that write on, whatever value of ``FB_ON``
 ``MARKER_ERR`` is already 1              the write carries; the drive takes the 0 at the next turn start.
-Clear of ``MARKER_ERR`` in the cycle     The new error wins: ``MARKER_ERR`` stays 1, so the trip stays in
-of a new marker error                    force and ``FB_ON`` stays 0. Software clears it again later.
+Clear of ``MARKER_ERR`` and a new        The ``STATUS`` write answered at qclk edge Q0 clears
+marker error                             ``MARKER_ERR`` at bclk edge Q0 + 1. An error that sets
+                                         ``MARKER_ERR`` at edge Q0 + 1 or later wins: it stays 1 and the
+                                         trip stays in force. An error that set it at edge Q0 or before
+                                         is cleared with it (``MARKER_ERRORS`` still counts it), and the
+                                         trip is released.
 Trip during a capture                    The marker error aborts the capture as above; the trip changes
                                          nothing in capture, transform or fit, and ``FB_ON`` = 0 takes
                                          effect at the next turn start as any ``FB_ON`` write does.

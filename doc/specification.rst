@@ -392,6 +392,15 @@ The DAC word of a sample of bunch b is
 with sat14 clamping to -8192 to 8191. ``dac_data`` is 14-bit two's
 complement. While the counter is not ALIGNED, d is 0.
 
+The drive does not read the control and excitation registers directly.
+At edge -4 of every bunch-0 sample it copies ``FB_ON``, ``EXC_ON``,
+``EXC_FREQ``, ``EXC_AMP`` and ``EXC_BURST`` (the configuration copy), and
+uses the copy for the 176 samples from that bunch 0 on. The filter and
+the capture take their copies from the same load pulse. The copy is the turn
+start of the register map: a write answered at a qclk edge before edge -4
+of a bunch-0 sample is used from that turn, a write answered at that edge
+or later from the next one.
+
 4.6 Latency
 -----------
 
@@ -661,12 +670,17 @@ is driven low.
 
 From release 1.2 on the ``FB_TRIP`` register (section 4.7) is a spare
 flop without a scan input, outside the chains, clocked by qclk in both
-modes. Scan therefore neither sets nor observes it: stuck-at faults of
-that flop, of its load multiplexer and of the gates that clear ``FB_ON``
-on a trip are not tested by the scan patterns, and in shift and capture
-its state is whatever the functional inputs give, reset by ``rst_n``. The
-``FB_ON`` register itself stays in its chain, and the gates that the trip
-added in front of it are observed there only through ``FB_ON``'s capture.
+modes and reset by ``rst_n``. Scan can neither set nor observe it, and in
+shift and capture it loads whatever its functional inputs give, so its
+value is unknown to a pattern. Two chain flops capture it: ``FB_ON``
+(through the trip clear, when ``MARKER_ERR`` is 1 and no CTRL write is
+loaded) and ``ack_rdata[4]`` (when a CTRL read is loaded). Patterns must
+treat both captures as unknown in those states. A pattern that loads a
+CTRL write with ``MARKER_ERR`` at 1 makes ``FB_ON`` capture the inverse of
+``req_wdata[4]``, which tests the multiplexer's data and select paths and
+the two gates in front of ``FB_ON``. The flop itself, the multiplexer's
+feedback input and the ``FB_TRIP`` input of the answer multiplexer stay
+untested by scan.
 
 9. Memories
 ===========

@@ -1,17 +1,16 @@
 diff --git a/design.json b/design.json
-index f5cfd9a..2387fb8 100644
+index f5cfd9a..245e9fb 100644
 --- a/design.json
 +++ b/design.json
-@@ -67,7 +67,8 @@
+@@ -62,7 +62,7 @@
+       "+test=ring +verilator+quiet",
+       "+test=errors +verilator+quiet",
+       "+test=shared +verilator+quiet",
+-      "+test=markers +verilator+quiet",
++      "+test=markers,trip +verilator+quiet",
+       "+test=rails +verilator+quiet",
        "+test=silent_then_growing +verilator+quiet",
        "+test=tune_leak +verilator+quiet",
-       "+test=image +verilator+quiet",
--      "+test=excite +verilator+quiet"
-+      "+test=excite +verilator+quiet",
-+      "+test=trip +verilator+quiet"
-     ],
-     "timescale": "1ns/1ps"
-   },
 diff --git a/model/README.rst b/model/README.rst
 index 2896e2a..4e4e76d 100644
 --- a/model/README.rst

@@ -1,20 +1,4 @@
 name,figure,value
-kcbf-layout,bench_lanes,2
-kcbf-layout,bench_latency_cycles,6.5
-kcbf-layout,bench_transform_cycles,22528
-kcbf-layout,cell_area_um2,652435
-kcbf-layout,core_area_um2,2.91795e+06
-kcbf-layout,die_area_um2,5.85253e+06
-kcbf-layout,excepted_endpoints,5668
-kcbf-layout,exceptions,17
-kcbf-layout,hold_slack_ns,0.078697
-kcbf-layout,max_delays_ns,50
-kcbf-layout,period_ns,10
-kcbf-layout,power_mw,90.0565
-kcbf-layout,setup_slack_ns,1.13089
-kcbf-layout,synth_cells,38200
-kcbf-layout,timed_endpoints,22002
-kcbf-layout,wire_length_um,2.51635e+06
 kcbf-eco1,bench_lanes,2
 kcbf-eco1,bench_latency_cycles,6.5
 kcbf-eco1,bench_transform_cycles,22528
@@ -34,16 +18,32 @@ kcbf-eco1,wire_length_um,2.51635e+06
 kcbf-eco2,bench_lanes,2
 kcbf-eco2,bench_latency_cycles,6.5
 kcbf-eco2,bench_transform_cycles,22528
-kcbf-eco2,cell_area_um2,652435
+kcbf-eco2,cell_area_um2,659097
 kcbf-eco2,core_area_um2,2.91795e+06
 kcbf-eco2,die_area_um2,5.85253e+06
-kcbf-eco2,excepted_endpoints,5668
+kcbf-eco2,excepted_endpoints,5672
 kcbf-eco2,exceptions,17
-kcbf-eco2,hold_slack_ns,0.078697
+kcbf-eco2,hold_slack_ns,0.078397
 kcbf-eco2,max_delays_ns,50
 kcbf-eco2,period_ns,10
-kcbf-eco2,power_mw,90.0565
+kcbf-eco2,power_mw,90.0619
 kcbf-eco2,setup_slack_ns,1.13089
-kcbf-eco2,synth_cells,38200
+kcbf-eco2,synth_cells,38195
 kcbf-eco2,timed_endpoints,22002
-kcbf-eco2,wire_length_um,2.51635e+06
+kcbf-eco2,wire_length_um,2.53976e+06
+kcbf-layout,bench_lanes,2
+kcbf-layout,bench_latency_cycles,6.5
+kcbf-layout,bench_transform_cycles,22528
+kcbf-layout,cell_area_um2,652435
+kcbf-layout,core_area_um2,2.91795e+06
+kcbf-layout,die_area_um2,5.85253e+06
+kcbf-layout,excepted_endpoints,5668
+kcbf-layout,exceptions,17
+kcbf-layout,hold_slack_ns,0.078697
+kcbf-layout,max_delays_ns,50
+kcbf-layout,period_ns,10
+kcbf-layout,power_mw,90.0565
+kcbf-layout,setup_slack_ns,1.13089
+kcbf-layout,synth_cells,38200
+kcbf-layout,timed_endpoints,22002
+kcbf-layout,wire_length_um,2.51635e+06

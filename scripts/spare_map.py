@@ -15,13 +15,20 @@ def main():
     parser.add_argument('--output', required=True)
     parser.add_argument('--lef', nargs='+', required=True, help='LEF views of the macros')
     parser.add_argument('--size', type=int, default=800, help='picture width in pixels')
+    parser.add_argument('--used', help='table of an ECO\'s spare cells, the cell in its second column')
     arguments = parser.parse_args()
+
+    used = set()
+    if arguments.used:
+        for line in open(arguments.used).readlines()[1:]:
+            used.add(line.split('\t')[1])
 
     units = None
     die = None
     rows = []
     macros = []
     groups = defaultdict(list)
+    used_places = []
     revision = []
     registers = []
     with open(arguments.def_file) as handle:
@@ -43,6 +50,8 @@ def main():
                     macros.append((name, master, x, y))
                 elif name.startswith('spare_g'):
                     groups[name.split('_')[1]].append((x, y))
+                    if name in used:
+                        used_places.append((name.split('_')[1], x, y))
                 elif 'u_revision' in name:
                     revision.append((x, y))
                 elif re.match(r'sg13g2_s?df', master):
@@ -84,6 +93,12 @@ def main():
         x = sum(place[0] for place in places) / len(places)
         y = sum(place[1] for place in places) / len(places)
         out.append('<rect x="%.1f" y="%.1f" width="8" height="8" fill="#d04040"/>' % (px(x) - 4, py(y) - 4))
+    for group in sorted({group for group, x, y in used_places}):
+        places = groups[group]
+        x = sum(place[0] for place in places) / len(places)
+        y = sum(place[1] for place in places) / len(places)
+        out.append('<circle cx="%.1f" cy="%.1f" r="11" fill="none" stroke="#f08000" stroke-width="3"/>' % (px(x), py(y)))
+        out.append('<text x="%.1f" y="%.1f" font-size="14" fill="#f08000">%s</text>' % (px(x) + 13, py(y) - 8, group))
     if revision:
         x = sum(place[0] for place in revision) / len(revision)
         y = sum(place[1] for place in revision) / len(revision)
@@ -91,7 +106,10 @@ def main():
     out.append('</svg>')
     with open(arguments.output, 'w') as handle:
         handle.write('\n'.join(out) + '\n')
-    print('spare map: %d groups, %d registers, written to %s' % (len(groups), len(registers), arguments.output))
+    if len(used_places) != len(used & {name for name in used if name.startswith('spare_g')}):
+        sys.exit('spare cells of the table missing from the DEF')
+    print('spare map: %d groups, %d registers, %d spare cells used, written to %s' % (
+        len(groups), len(registers), len(used_places), arguments.output))
 
 
 if __name__ == '__main__':
