@@ -133,7 +133,7 @@ E3     A ``MARKER_ERR`` clear answered at qclk edge Q0  low       The outcome ro
        Q0 + 1.
 E4     The turn start was not defined, and the          low       Datasheet 4.5 describes the configuration copy   ``markers,trip`` (the bound
        datasheet cited a configuration copy that 4.5              at edge -4 of the bunch-0 sample, and the        check rests on the copy edge)
-       did not describe, so a write answered at edges            outcome row uses it as the turn start.
+       did not describe, so a write answered at edges             outcome row uses it as the turn start.
        -4 to 0 of a bunch-0 sample met the wrong row.
 E5     The plan put the register file in one band,      low       The plan is corrected; the net runs about 480    ECO 2 electrical and slack
        but ``cfg_fb_on`` stands in the filter band and            um and needs no buffer on its 40 ns path.        checks (run 14)

@@ -148,47 +148,47 @@ Addresses are word addresses. Every register is 32 bits, unused bits read
 to an address not listed answers BAD_ADDR. The table below gives every
 register with its reset value.
 
-===============  ===================  ====  ==========  ===================================================
-Address          Name                 Type  Reset       Fields
-===============  ===================  ====  ==========  ===================================================
-0x000            ID                   RO    0x4B434246  chip identifier
-0x001            CONFIG               RO    L           bits 3:0: ``NUM_LANES``
-0x002            CTRL                 RW    0           bit 0 FB_ON, bit 1 EXC_ON0, bit 2 EXC_ON1,
-                                                        bit 3 CAPTURE_AUTO, bit 4 FB_TRIP (note 3),
-                                                        bit 8 REALIGN (reads 0)
-0x003            STATUS               RO/W1C 0          bit 0 ALIGNED, bit 1 MARKER_ERR (write 1 clears),
-                                                        bit 2 CAPTURE_BUSY, bit 3 XFORM_BUSY,
-                                                        bit 4 FIT_BUSY, bit 5 TABLE_BUSY
-0x004            REVISION             RO    0x00000102  bits 15:8 MAJOR, bits 7:0 MINOR (note 2)
-0x005            MARKER_ERRORS        RO    0           bits 15:0, saturating
-0x006            TRIGGER_IGNORED      RO    0           bits 15:0, saturating
-0x007            OVERRUNS             RO    0           bits 15:0, saturating
-0x008            CAPTURE_ABORTS       RO    0           bits 15:0, saturating
-0x009            CAPTURES             RO    0           bits 15:0, wrapping
-0x00A            XFORM_CYCLES         RO    0           bits 15:0, last capture
-0x00B            RESULT_SEQ           RO    0           bits 15:0, wrapping
-0x00C            RESULT_VALID         RO    0           bit m: slot m of the current bank is valid
-0x00D            CLOCK_PHASE          RO    0           bits 1:0: phase counter at the last marker
-0x010-0x017      FIR_COEF0-7          RW    0           bits 15:0, two's complement
-0x018, 0x01A     EXC_FREQ0, 1         RW    0           bits 23:16 mode, bits 15:0 tune
-0x019, 0x01B     EXC_AMP0, 1          RW    0           bits 11:0, unsigned
-0x01C            EXC_BURST            RW    0           bits 15:0, turns
-0x01D            CAPTURE_INTERVAL     RW    note 1      bits 15:0, turns
-0x01E            TUNE                 RW    0           bits 15:0, fraction of a turn
-0x01F            FIT_RHO              RW    0xFAE1      bits 15:0, fraction of 2^16
-0x020            FIT_THRESHOLD        RW    0x0010      bits 15:0, units of 2^16 in abs(z0)^2
-0x021            FIT_P_MIN            RW    0x0004      bits 15:0, P in units of 2^-44
-0x022            FIT_P_MAX            RW    0xFFFF      bits 15:0
-0x023            FIT_P_INIT           RW    0x4000      bits 15:0
-0x040-0x05F      MODE_TABLE0-31       RW    m           bits 7:0, mode number 0 to 175 of slot m
-0x100-0x1FF      OFFSET_TABLE0-255    WO    0           bits 13:0 as the table word, reads 0
-0x200-0x21F      RESULT_RE0-31        RO    0           λ real part, 24 bits sign-extended, 22 fraction bits
-0x220-0x23F      RESULT_IM0-31        RO    0           λ imaginary part, as RESULT_RE
-0x240-0x25F      ENVELOPE_RE0-31      RO    0           z(7) real part, 24 bits sign-extended
-0x260-0x27F      ENVELOPE_IM0-31      RO    0           z(7) imaginary part
-0xFFE            RING_TIMEOUTS        RO    0           bits 15:0, time-outs answered, saturating (rclk)
-0xFFF            CORE_RESET           RW    0           bit 0: core reset (rclk)
-===============  ===================  ====  ==========  ===================================================
+===============  ===================  ======  ==========  ===================================================
+Address          Name                 Type    Reset       Fields
+===============  ===================  ======  ==========  ===================================================
+0x000            ID                   RO      0x4B434246  chip identifier
+0x001            CONFIG               RO      L           bits 3:0: ``NUM_LANES``
+0x002            CTRL                 RW      0           bit 0 FB_ON, bit 1 EXC_ON0, bit 2 EXC_ON1,
+                                                          bit 3 CAPTURE_AUTO, bit 4 FB_TRIP (note 3),
+                                                          bit 8 REALIGN (reads 0)
+0x003            STATUS               RO/W1C  0           bit 0 ALIGNED, bit 1 MARKER_ERR (write 1 clears),
+                                                          bit 2 CAPTURE_BUSY, bit 3 XFORM_BUSY,
+                                                          bit 4 FIT_BUSY, bit 5 TABLE_BUSY
+0x004            REVISION             RO      0x00000102  bits 15:8 MAJOR, bits 7:0 MINOR (note 2)
+0x005            MARKER_ERRORS        RO      0           bits 15:0, saturating
+0x006            TRIGGER_IGNORED      RO      0           bits 15:0, saturating
+0x007            OVERRUNS             RO      0           bits 15:0, saturating
+0x008            CAPTURE_ABORTS       RO      0           bits 15:0, saturating
+0x009            CAPTURES             RO      0           bits 15:0, wrapping
+0x00A            XFORM_CYCLES         RO      0           bits 15:0, last capture
+0x00B            RESULT_SEQ           RO      0           bits 15:0, wrapping
+0x00C            RESULT_VALID         RO      0           bit m: slot m of the current bank is valid
+0x00D            CLOCK_PHASE          RO      0           bits 1:0: phase counter at the last marker
+0x010-0x017      FIR_COEF0-7          RW      0           bits 15:0, two's complement
+0x018, 0x01A     EXC_FREQ0, 1         RW      0           bits 23:16 mode, bits 15:0 tune
+0x019, 0x01B     EXC_AMP0, 1          RW      0           bits 11:0, unsigned
+0x01C            EXC_BURST            RW      0           bits 15:0, turns
+0x01D            CAPTURE_INTERVAL     RW      note 1      bits 15:0, turns
+0x01E            TUNE                 RW      0           bits 15:0, fraction of a turn
+0x01F            FIT_RHO              RW      0xFAE1      bits 15:0, fraction of 2^16
+0x020            FIT_THRESHOLD        RW      0x0010      bits 15:0, units of 2^16 in abs(z0)^2
+0x021            FIT_P_MIN            RW      0x0004      bits 15:0, P in units of 2^-44
+0x022            FIT_P_MAX            RW      0xFFFF      bits 15:0
+0x023            FIT_P_INIT           RW      0x4000      bits 15:0
+0x040-0x05F      MODE_TABLE0-31       RW      m           bits 7:0, mode number 0 to 175 of slot m
+0x100-0x1FF      OFFSET_TABLE0-255    WO      0           bits 13:0 as the table word, reads 0
+0x200-0x21F      RESULT_RE0-31        RO      0           λ real part, 24 bits sign-extended, 22 fraction bits
+0x220-0x23F      RESULT_IM0-31        RO      0           λ imaginary part, as RESULT_RE
+0x240-0x25F      ENVELOPE_RE0-31      RO      0           z(7) real part, 24 bits sign-extended
+0x260-0x27F      ENVELOPE_IM0-31      RO      0           z(7) imaginary part
+0xFFE            RING_TIMEOUTS        RO      0           bits 15:0, time-outs answered, saturating (rclk)
+0xFFF            CORE_RESET           RW      0           bit 0: core reset (rclk)
+===============  ===================  ======  ==========  ===================================================
 
 Note 1: 320, 224, 160 or 144 for 2, 3, 4 or 5 lanes.
 

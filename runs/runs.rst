@@ -28,6 +28,7 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 11   third_signoff (release)    abc9c9c   sign-off      +1.131     0         +0.079    1         0    1.667         57.1 %
 12   eco1                       d72d002   ECO sign-off  met        0         met       n/a       n/a  n/a           n/a
 13   eco1 (release 1.1)         003e506   ECO sign-off  +1.131     0         +0.078    5         0    1.673         57.4 %
+14   eco2 (release 1.2)         before    ECO sign-off  +1.131     0         +0.070    0         0    1.673         57.4 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -57,3 +58,10 @@ Run 13's overflow is that of the incremental global route of the 556
 nets that the ECO changed: its first pass left an overflow of 76 tracks,
 and after rerouting with the nets around them 5 gcell edges stood over
 the adjusted capacity, all with free tracks.
+
+Run 14 is ECO 2 on run 13's database (``runs/eco2.rst``), on the working
+tree ahead of commit 5626a4b, which holds its fixes. Its overflow is that
+of the global route of the 30 changed nets in the design where every other
+net is held: the first pass overflowed 100 tracks where the held wiring
+fills the gcells, and the extra iterations left none.
+
