@@ -398,10 +398,10 @@ pads-damaged: $(PADS_TIMING)
 # checks of the placed design: constraints, macros and supplies, floorplan
 # and scan, equivalence with the RTL and the early sign-off. Then the
 # layout to GDS and the project's own checks of it. The whole sign-off of
-# the layout takes over an hour and is left to make signoff.
+# the layout takes over an hour and is left to make signoff. Of the ECOs,
+# CI applies both patches and runs the lock, design and bench checks of
+# the latest one, ECO 2; those of ECO 1 run in make signoff.
 ci: signoff-function
-	$(MAKE) eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(ECO)_function
 	$(MAKE) ECO=eco2 eco-source
 	$(SIGNOFF) run signoff/kcbf_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/eco2_function
 	$(MAKE) synth
