@@ -231,11 +231,18 @@ corner (into ``cfg_fb_on``) in the stage's own timing.
 ============
 
 ``make signoff-extra-drc-eco1`` ran the kit's extra rules on the release
-1.1 layout, from 22:32 to 23:40 UTC: 863 rules with the main and density
-rules, no marker counted. As on release 1.0, the command left out 921
-markers of the ``Pad.fR`` rules inside the kit's cells, where a bond pad
-meets its pad cell. The run on the ECO 2 layout is in
-``runs/release12.rst``.
+1.1 layout (run 13's DEF), from 22:32 to 23:40 UTC, and ``make
+signoff-extra-drc-eco2`` on the ECO 2 layout of run 14, from 23:10 to
+00:25 UTC, the two side by side for half an hour. Each ran 863 rules with
+the main and density rules and counted no marker::
+
+   PASS  drc          3 of 3 items passed, 4123 s      (release 1.1)
+   PASS  drc          3 of 3 items passed, 4515 s      (release 1.2)
+         note: not counted: 921 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+As on release 1.0, the command left out 921 markers of the ``Pad.fR``
+rules inside the kit's cells, where a bond pad meets its pad cell, on
+both layouts. No marker needed a fix or a row in ``signoff/pending``.
 
 7. Not checked
 ==============
