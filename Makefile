@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 CONFIG  ?= signoff/kcbf.toml
 BUILD   ?= build
 
-.PHONY: all cases model-check ci signoff-function signoff-early signoff-early-synth clean
+.PHONY: all cases model-check eco-model-check ci signoff-function signoff-early signoff-early-synth clean
 
 all: place
 
@@ -24,6 +24,12 @@ cases:
 model-check:
 	$(PYTHON) model/kcbf_model.py --check
 	$(PYTHON) model/kcbf_model.py --run tests/cases
+
+# The model as the ECO 2 patch leaves it, with the feedback trip
+eco-model-check:
+	$(MAKE) ECO=eco2 eco-source
+	$(PYTHON) $(BUILD)/eco2/src/model/kcbf_model.py --check
+	$(PYTHON) $(BUILD)/eco2/src/model/kcbf_model.py --run tests/cases
 
 # ---------------------------------------------------------------- sign-off
 signoff-function:
@@ -402,7 +408,7 @@ pads-damaged: $(PADS_TIMING)
 # CI applies both patches and runs the lock, design and bench checks of
 # the latest one, ECO 2; those of ECO 1 run in make signoff.
 ci: signoff-function
-	$(MAKE) ECO=eco2 eco-source
+	$(MAKE) eco-model-check
 	$(SIGNOFF) run signoff/kcbf_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/eco2_function
 	$(MAKE) synth
 	$(MAKE) signoff-early-synth
