@@ -116,8 +116,8 @@ stopped; the trip test now runs after the markers test in one entry
 =========
 
 Run 14 ran ``make eco-signoff ECO=eco2`` on the working tree ahead of
-commit 5626a4b, which holds its fixes, with the layout that the release
-run of that commit rebuilt (``runs/release12.rst``). The patch step took
+commit 5626a4b, which holds its fixes. The release run of that commit
+rebuilt its routed DEF byte for byte (``runs/release12.rst``). The patch step took
 66 seconds, the three layout sessions about 15 seconds at 8 threads, and
 the finish with the GDS and the kit fill 9 minutes. The stage logs::
 
