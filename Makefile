@@ -399,17 +399,66 @@ pads-damaged: $(PADS_TIMING)
 	test ! -e $(PADS_DAMAGED_DIR)/pads.rst
 	@echo "the damaged layout and timing table failed the pad list, as they must"
 
+# ---------------------------------------------------------------- 125 MHz grade
+# The grade is release 1.2 with bclk at 8 ns. Its sources are the ECO 2
+# copy of the release sources, its design file differs from release 1.2's
+# only in the bclk period, and KCBF_GRADE gives the constraints its clocks.
+GRADE_DIR      ?= $(BUILD)/kcbf125
+GRADE_SOURCE    = $(GRADE_DIR)/release12
+GRADE_DESIGN    = $(GRADE_DIR)/design.json
+GRADE_RTL       = $(GRADE_SOURCE)/src/rtl/kcbf_pkg.sv \
+                  $$(ls $(GRADE_SOURCE)/src/rtl/*.sv | grep -v '/kcbf_pkg\.sv$$' | sort | tr '\n' ' ')
+GRADE_LAYOUT    = $(GRADE_DIR)/layout
+GRADE_VARS      = KCBF_GRADE=125 SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_LAYOUT) \
+                  LAYOUT_NETLIST=$(GRADE_DIR)/synth/kcbf_chip.v
+
+.PHONY: grade-design grade-function grade-synth grade-place grade-cts grade-timing grade-cts-timing \
+        grade-grt-timing
+
+grade-design: $(GRADE_DESIGN)
+
+$(GRADE_DESIGN): $(ECO_PATCHES_eco2) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)
+	$(MAKE) ECO=eco2 ECO_DIR=$(GRADE_SOURCE) eco-source
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  clocks = [clock for clock in design["clocks"] if clock["port"] == "bclk"]; \
+	  len(clocks) == 1 or sys.exit("no single bclk in " + sys.argv[1]); \
+	  clocks[0].update(period_ns=8.0, target_ns=8.0); \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(GRADE_SOURCE)/design.json $@
+
+grade-function: $(GRADE_DESIGN)
+	$(SIGNOFF) run signoff/kcbf125.toml --only lock,design,bench --out $(BUILD)/signoff/kcbf125_function
+
+# The release 1.2 RTL on the release floorplan, placed at 8 ns
+grade-synth: $(GRADE_DESIGN)
+	KCBF_GRADE=125 $(MAKE) synth $(GRADE_VARS) SYNTH_RTL="$(GRADE_RTL)"
+
+grade-place: grade-synth
+	KCBF_GRADE=125 $(MAKE) place layout-picture $(GRADE_VARS)
+
+grade-cts: grade-place
+	KCBF_GRADE=125 $(MAKE) cts $(GRADE_VARS)
+
+# Paths at each corner and mode, after placement and after the tree
+grade-timing: grade-place
+	KCBF_GRADE=125 $(MAKE) path-reports $(GRADE_VARS)
+
+grade-cts-timing: grade-cts
+	KCBF_GRADE=125 $(MAKE) path-reports $(GRADE_VARS) PATH_STAGE=4_cts PATH_TREE=1
+
+grade-grt-timing: grade-cts
+	KCBF_GRADE=125 $(MAKE) global-route $(GRADE_VARS)
+	KCBF_GRADE=125 $(MAKE) path-reports $(GRADE_VARS) PATH_STAGE=5_1_grt PATH_TREE=1 PATH_WIRES=global_routing
+
 # ---------------------------------------------------------------- CI
-# The function checks, synthesis and the flow through placement, then the
+# The function checks of release 1.0 at 10 ns and of release 1.2 at the
+# 125 MHz grade's 8 ns, synthesis and the flow through placement, then the
 # checks of the placed design: constraints, macros and supplies, floorplan
-# and scan, equivalence with the RTL and the early sign-off. Then the
-# layout to GDS and the project's own checks of it. The whole sign-off of
-# the layout takes over an hour and is left to make signoff. Of the ECOs,
-# CI applies both patches and runs the lock, design and bench checks of
-# the latest one, ECO 2; those of ECO 1 run in make signoff.
+# and scan, equivalence with the RTL and the early sign-off. The finish to
+# GDS, the project's own checks of the layout, the ECO layouts and every
+# whole sign-off are left to make signoff.
 ci: signoff-function
 	$(MAKE) eco-model-check
-	$(SIGNOFF) run signoff/kcbf_eco2.toml --only lock,design,bench --out $(BUILD)/signoff/eco2_function
+	$(MAKE) grade-function
 	$(MAKE) synth
 	$(MAKE) signoff-early-synth
 	$(MAKE) place
@@ -419,8 +468,6 @@ ci: signoff-function
 	$(MAKE) placed-netlist
 	$(MAKE) equivalence NETLIST=$(PLACED_NETLIST)
 	$(MAKE) signoff-early
-	$(MAKE) finish
-	$(MAKE) own-checks own-checks-damaged LATENCY_REPORT=$(BUILD)/signoff/function/report.json
 
 clean:
 	rm -rf $(BUILD)/*

@@ -2,12 +2,16 @@
 # kcbf_flow.sdc  Synthesis and layout constraints of kcbf_chip
 # ============================================================================
 
+# ---------------------------------------------------------------- grade
+# Periods, uncertainties and crossing bounds of the grade in KCBF_GRADE
+source constraints/kcbf_grade.tcl
+
 # ---------------------------------------------------------------- mode
 # test_mode and scan_en stay free, so that synthesis and layout see the scan
 # and test paths as well. The sign-off modes hold them.
 #
 # The ring clock mux is held on rclk, since with test_mode free bclk would
-# also reach the ring registers and time them against the core at 10 ns.
+# also reach the ring registers and time them against the core at bclk.
 # In shift the ring segment of each chain runs on bclk at 40 ns.
 set_case_analysis 0 [get_pins u_core.u_clkgen.u_ring_clock_mux.u_cell/S]
 
@@ -18,7 +22,7 @@ set_case_analysis 0 [get_pins u_core.u_clkgen.u_bclk_reset_mux.u_cell/S]
 set_case_analysis 0 [get_pins u_core.u_clkgen.u_rclk_reset_mux.u_cell/S]
 
 # ---------------------------------------------------------------- bclk
-create_clock -name bclk -period 10.0 [get_ports bclk]
+create_clock -name bclk -period $bclk_period [get_ports bclk]
 
 # The clock gates pass one bclk pulse in two and one in four. hclk and qclk
 # keep the edges of bclk, so every path among the three is timed at the
@@ -32,19 +36,19 @@ create_generated_clock -name qclk -source [get_ports bclk] -edges {1 2 9} \
 create_generated_clock -name dac_clk -source [get_ports bclk] -divide_by 1 -invert \
     [get_ports dac_clk]
 
-set_clock_uncertainty -setup 0.30 [get_clocks {bclk dac_clk}]
-set_clock_uncertainty -setup 0.60 [get_clocks hclk]
-set_clock_uncertainty -setup 1.20 [get_clocks qclk]
+set_clock_uncertainty -setup $bclk_uncertainty [get_clocks {bclk dac_clk}]
+set_clock_uncertainty -setup $hclk_uncertainty [get_clocks hclk]
+set_clock_uncertainty -setup $qclk_uncertainty [get_clocks qclk]
 set_clock_uncertainty -hold  0.05 [get_clocks {bclk hclk qclk dac_clk}]
 
 # ---------------------------------------------------------------- rclk
-create_clock -name rclk -period 100.0 [get_ports rclk]
+create_clock -name rclk -period $rclk_period [get_ports rclk]
 
 # rclk after the ring clock mux, forwarded to the next chip
 create_generated_clock -name rclk_out -source [get_ports rclk] -divide_by 1 \
     [get_ports rclk_out]
 
-set_clock_uncertainty -setup 3.00 [get_clocks {rclk rclk_out}]
+set_clock_uncertainty -setup $rclk_uncertainty [get_clocks {rclk rclk_out}]
 set_clock_uncertainty -hold  0.05 [get_clocks {rclk rclk_out}]
 
 # ---------------------------------------------------------------- derates
@@ -91,9 +95,9 @@ set_output_delay -clock rclk_out -max 50.0 [get_ports {ring_dout[*] ring_fout}]
 # handshake holds stable until two qclk registers have seen the toggle. The
 # answer is held the same way for two rclk registers. Each crossing is
 # bounded by one period of the faster clock, and hold is not checked.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks bclk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks qclk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks qclk] -to [get_clocks rclk]
+set_max_delay $bclk_bound -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks bclk]
+set_max_delay $qclk_bound -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks qclk]
+set_max_delay $qclk_bound -ignore_clock_latency -from [get_clocks qclk] -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks {bclk qclk}]
 set_false_path -hold -from [get_clocks qclk] -to [get_clocks rclk]
 
@@ -104,11 +108,11 @@ set_input_delay -clock bclk 0.0 [get_ports {trig_capture trig_excite rst_n}]
 # and rst_n clears every register directly in test mode. Their wires are
 # bounded by one bclk period, and hold is not checked since the edge may
 # come at any time.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {trig_capture trig_excite rst_n}]
+set_max_delay $bclk_bound -ignore_clock_latency -from [get_ports {trig_capture trig_excite rst_n}]
 set_false_path -hold -from [get_ports {trig_capture trig_excite rst_n}]
 
 # ---------------------------------------------------------------- test ports
-# Shift runs at 40 ns. The budgets here fit the 10 ns bclk, and the zero
+# Shift runs at 40 ns. The budgets here fit bclk in every grade, and the zero
 # minimum delays give the scan paths the same hold repair as in shift.
 set_input_delay  -clock bclk -min 0.0 [get_ports {test_mode scan_en scan_in[*]}]
 set_input_delay  -clock bclk -max 2.0 [get_ports {test_mode scan_en scan_in[*]}]
@@ -116,8 +120,8 @@ set_output_delay -clock bclk -min 0.0 [get_ports {scan_out[*]}]
 set_output_delay -clock bclk -max 0.0 [get_ports {scan_out[*]}]
 
 # Nothing samples scan_out outside shift, where bclk runs at 40 ns and the
-# shift constraints time it. Against the 10 ns bclk its 16 mA pad alone
-# takes half the period into 10 pF.
+# shift constraints time it. Its 16 mA pad alone takes about 5 ns into
+# 10 pF.
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # scan_en and the chains' inputs also reach the ring registers, which shift

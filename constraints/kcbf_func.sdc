@@ -2,6 +2,10 @@
 # kcbf_func.sdc  Functional mode constraints of kcbf_chip
 # ============================================================================
 
+# ---------------------------------------------------------------- grade
+# Periods, uncertainties and crossing bounds of the grade in KCBF_GRADE
+source constraints/kcbf_grade.tcl
+
 # ---------------------------------------------------------------- mode
 # The board ties test_mode and scan_en low in operation, so the clock gates
 # follow their enables, the ring clock mux passes rclk and every register
@@ -10,7 +14,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # ---------------------------------------------------------------- bclk
-create_clock -name bclk -period 10.0 [get_ports bclk]
+create_clock -name bclk -period $bclk_period [get_ports bclk]
 
 # The clock gates pass one bclk pulse in two and one in four. hclk and qclk
 # keep the edges of bclk, so every path among the three is timed at the
@@ -24,19 +28,19 @@ create_generated_clock -name qclk -source [get_ports bclk] -edges {1 2 9} \
 create_generated_clock -name dac_clk -source [get_ports bclk] -divide_by 1 -invert \
     [get_ports dac_clk]
 
-set_clock_uncertainty -setup 0.30 [get_clocks {bclk dac_clk}]
-set_clock_uncertainty -setup 0.60 [get_clocks hclk]
-set_clock_uncertainty -setup 1.20 [get_clocks qclk]
+set_clock_uncertainty -setup $bclk_uncertainty [get_clocks {bclk dac_clk}]
+set_clock_uncertainty -setup $hclk_uncertainty [get_clocks hclk]
+set_clock_uncertainty -setup $qclk_uncertainty [get_clocks qclk]
 set_clock_uncertainty -hold  0.05 [get_clocks {bclk hclk qclk dac_clk}]
 
 # ---------------------------------------------------------------- rclk
-create_clock -name rclk -period 100.0 [get_ports rclk]
+create_clock -name rclk -period $rclk_period [get_ports rclk]
 
 # rclk after the ring clock mux, forwarded to the next chip
 create_generated_clock -name rclk_out -source [get_ports rclk] -divide_by 1 \
     [get_ports rclk_out]
 
-set_clock_uncertainty -setup 3.00 [get_clocks {rclk rclk_out}]
+set_clock_uncertainty -setup $rclk_uncertainty [get_clocks {rclk rclk_out}]
 set_clock_uncertainty -hold  0.05 [get_clocks {rclk rclk_out}]
 
 # ---------------------------------------------------------------- derates
@@ -69,9 +73,9 @@ set_output_delay -clock rclk_out -max 50.0 [get_ports {ring_dout[*] ring_fout}]
 # handshake holds stable until two qclk registers have seen the toggle. The
 # answer is held the same way for two rclk registers. Each crossing is
 # bounded by one period of the faster clock, and hold is not checked.
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks bclk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks qclk]
-set_max_delay 40.0 -ignore_clock_latency -from [get_clocks qclk] -to [get_clocks rclk]
+set_max_delay $bclk_bound -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks bclk]
+set_max_delay $qclk_bound -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks qclk]
+set_max_delay $qclk_bound -ignore_clock_latency -from [get_clocks qclk] -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks rclk] -to [get_clocks {bclk qclk}]
 set_false_path -hold -from [get_clocks qclk] -to [get_clocks rclk]
 
@@ -81,7 +85,7 @@ set_input_delay -clock bclk 0.0 [get_ports {trig_capture trig_excite rst_n}]
 # The triggers and the release of rst_n enter two-register synchronizers.
 # Their wires to the first stage are bounded by one bclk period, and hold
 # is not checked since the edge may come at any time.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {trig_capture trig_excite rst_n}]
+set_max_delay $bclk_bound -ignore_clock_latency -from [get_ports {trig_capture trig_excite rst_n}]
 set_false_path -hold -from [get_ports {trig_capture trig_excite rst_n}]
 
 # ---------------------------------------------------------------- scan ports

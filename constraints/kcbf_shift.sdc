@@ -2,6 +2,10 @@
 # kcbf_shift.sdc  Scan shift mode constraints of kcbf_chip
 # ============================================================================
 
+# ---------------------------------------------------------------- grade
+# Periods, uncertainties and crossing bounds of the grade in KCBF_GRADE
+source constraints/kcbf_grade.tcl
+
 # ---------------------------------------------------------------- mode
 # Scan shift: test_mode opens every clock gate and makes the ring clock mux
 # pass bclk, and scan_en selects the scan input of every register. All
@@ -10,7 +14,7 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # ---------------------------------------------------------------- bclk
-create_clock -name bclk -period 40.0 [get_ports bclk]
+create_clock -name bclk -period $shift_period [get_ports bclk]
 
 # The forwarded clocks still leave the chip during shift
 create_generated_clock -name dac_clk -source [get_ports bclk] -divide_by 1 -invert \
@@ -18,7 +22,7 @@ create_generated_clock -name dac_clk -source [get_ports bclk] -divide_by 1 -inve
 create_generated_clock -name rclk_out -source [get_ports bclk] -divide_by 1 \
     [get_ports rclk_out]
 
-set_clock_uncertainty -setup 1.20 [all_clocks]
+set_clock_uncertainty -setup $shift_uncertainty [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
 # ---------------------------------------------------------------- derates
@@ -42,12 +46,13 @@ set_output_delay -clock bclk -max 10.0 [get_ports {scan_out[*] dac_data[*] ring_
 set_input_delay -clock bclk 0.0 [get_ports {trig_capture trig_excite rst_n}]
 
 # The triggers enter two-register synchronizers and can change at any
-# time, so their wires are bounded by 10 ns and hold is not checked.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {trig_capture trig_excite}]
+# time, so their wires are bounded by one functional bclk period and hold
+# is not checked.
+set_max_delay $bclk_bound -ignore_clock_latency -from [get_ports {trig_capture trig_excite}]
 set_false_path -hold -from [get_ports {trig_capture trig_excite}]
 
 # In test mode rst_n clears every register directly through the bypass
 # multiplexers. The tester holds it for whole shift cycles, so its reset
 # tree is bounded by one 40 ns shift period, and hold is not checked.
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
