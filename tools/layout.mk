@@ -238,6 +238,31 @@ $(foreach corner,slow fast, \
 
 timing-reports = $(LAYOUT_DIR)/$(1)_timing_slow.txt $(LAYOUT_DIR)/$(1)_timing_fast.txt
 
+# ---------------------------------------------------------------- path reports
+# The worst paths, resets and converter pins of a saved stage, in a session
+# for each mode and corner, on wires estimated from placement or from the
+# global routes (PATH_WIRES = global_routing). Before the tree the functional mode takes the
+# flow's constraints with their planned insertion delay. PATH_TREE = 1
+# propagates the clocks of a stage with its tree built, under the sign-off
+# constraints.
+PATH_STAGE ?= 3_6_place_repair_timing
+PATH_TREE  ?= 0
+PATH_WIRES ?= placement
+PATH_SDC_func  = constraints/kcbf_$(if $(filter 1,$(PATH_TREE)),func,flow).sdc
+PATH_SDC_shift = constraints/kcbf_shift.sdc
+PATH_REPORTS = $(foreach mode,func shift,$(foreach corner,slow typ fast, \
+                 $(LAYOUT_DIR)/paths_$(PATH_STAGE)_$(mode)_$(corner).txt))
+
+.PHONY: path-reports
+
+path-reports: $(PATH_REPORTS)
+
+$(LAYOUT_DIR)/paths_$(PATH_STAGE)_%.txt: $(LAYOUT_RESULTS)/$(PATH_STAGE).odb flow/grade_timing.tcl
+	TIMING_DB=$< TIMING_SDC=$(PATH_SDC_$(word 1,$(subst _, ,$*))) TIMING_TREE=$(PATH_TREE) TIMING_WIRES=$(PATH_WIRES) \
+	  TIMING_CORNER=$(word 2,$(subst _, ,$*)) $(LAYOUT_LAYPNR) flow/grade_timing.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
 # ---------------------------------------------------------------- picture
 layout-picture: $(LAYOUT_DIR)/placed.png
 

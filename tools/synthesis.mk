@@ -18,7 +18,9 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
 synth: $(SYNTH_NETLIST)
 
-# The second build keeps the unit borders for the cell count per unit
+# The second build keeps the unit borders for the cell count per unit. An
+# SDC line that gatesyn can't run is only its warning SDC-002, which fails
+# the build here.
 $(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(SYNTH_SDC) $(SYNTH_RTL)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/units
 	mkdir -p $(SYNTH_DIR)/units
@@ -28,4 +30,5 @@ $(SYNTH_NETLIST): $(SYNTH_SCRIPT) $(SYNTH_SDC) $(SYNTH_RTL)
 	  || { tail -20 $(SYNTH_DIR)/units/synthesis.log; exit 1; }
 	cp $(SYNTH_SDC) $(SYNTH_DIR)/$(SYNTH_TOP).sdc
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synthesis.log | cut -c1-240
+	! grep -E 'SDC-002' $(SYNTH_DIR)/synthesis.log
 	cat $(SYNTH_DIR)/units/unit_cells.txt
