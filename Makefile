@@ -408,12 +408,12 @@ GRADE_SOURCE    = $(GRADE_DIR)/release12
 GRADE_DESIGN    = $(GRADE_DIR)/design.json
 GRADE_RTL       = $(GRADE_SOURCE)/src/rtl/kcbf_pkg.sv \
                   $$(ls $(GRADE_SOURCE)/src/rtl/*.sv | grep -v '/kcbf_pkg\.sv$$' | sort | tr '\n' ' ')
-GRADE_LAYOUT    = $(GRADE_DIR)/layout
+GRADE_LAYOUT   ?= $(GRADE_DIR)/layout
 GRADE_VARS      = KCBF_GRADE=125 SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_LAYOUT) \
                   LAYOUT_NETLIST=$(GRADE_DIR)/synth/kcbf_chip.v
 
 .PHONY: grade-design grade-function grade-synth grade-place grade-cts grade-timing grade-cts-timing \
-        grade-grt-timing
+        grade-grt-timing grade-finish grade-trial-slack
 
 grade-design: $(GRADE_DESIGN)
 
@@ -448,6 +448,14 @@ grade-cts-timing: grade-cts
 grade-grt-timing: grade-cts
 	KCBF_GRADE=125 $(MAKE) global-route $(GRADE_VARS)
 	KCBF_GRADE=125 $(MAKE) path-reports $(GRADE_VARS) PATH_STAGE=5_1_grt PATH_TREE=1 PATH_WIRES=global_routing
+
+# A trial route of the release RTL at 8 ns, judged by the sign-off for
+# slack and clocks alone
+grade-finish: grade-cts
+	KCBF_GRADE=125 $(MAKE) finish $(GRADE_VARS)
+
+grade-trial-slack: grade-finish
+	$(SIGNOFF) run signoff/kcbf125.toml --only slack,clocks --out $(BUILD)/signoff/kcbf125_trial
 
 # ---------------------------------------------------------------- CI
 # The function checks of release 1.0 at 10 ns and of release 1.2 at the

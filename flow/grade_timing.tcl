@@ -158,8 +158,12 @@ foreach delay {max min} {
       incr failing
     }
   }
-  puts [format "%-9s %d endpoints, worst %.3f ns, %d failing" \
-    [expr {$delay eq "max" ? "recovery" : "removal"}] [llength $paths] $worst $failing]
+  set check [expr {$delay eq "max" ? "recovery" : "removal"}]
+  if {[llength $paths] == 0} {
+    puts [format "%-9s no endpoint" $check]
+    continue
+  }
+  puts [format "%-9s %d endpoints, worst %.3f ns, %d failing" $check [llength $paths] $worst $failing]
 }
 report_checks -path_delay max -to $reset_pins -fields {fanout cap} -digits 3
 
@@ -174,8 +178,12 @@ foreach {name ports} {ADC {adc_data[*] adc_rev} DAC {dac_data[*]}} {
     foreach path $paths {
       set worst [expr {min($worst, [get_property $path slack])}]
     }
-    puts [format "%s %-5s worst %.3f ns over %d paths" $name \
-      [expr {$delay eq "max" ? "setup" : "hold"}] $worst [llength $paths]]
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+    if {[llength $paths] == 0} {
+      puts [format "%s %-5s no path" $name $check]
+      continue
+    }
+    puts [format "%s %-5s worst %.3f ns over %d paths" $name $check $worst [llength $paths]]
   }
 }
 report_checks -path_delay max -from [get_ports {adc_data[*] adc_rev}] -digits 3
