@@ -29,6 +29,7 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 12   eco1                       d72d002   ECO sign-off  met        0         met       n/a       n/a  n/a           n/a
 13   eco1 (release 1.1)         003e506   ECO sign-off  +1.131     0         +0.078    5         0    1.673         57.4 %
 14   eco2 (release 1.2)         before    ECO sign-off  +1.131     0         +0.070    0         0    1.673         57.4 %
+15   grade125_placement         30bbe20   global route  +0.366     0         +0.099    3         n/a  1.675         57 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -64,4 +65,11 @@ tree ahead of commit 5626a4b, which holds its fixes. Its overflow is that
 of the global route of the 30 changed nets in the design where every other
 net is held: the first pass overflowed 100 tracks where the held wiring
 fills the gcells, and the extra iterations left none.
+
+Run 15 is the release 1.2 RTL placed at the 125 MHz grade's 8 ns
+(``runs/grade125_placement.rst``). Its slack and hold are those of the
+functional mode at global route, at the slow and fast corners, on the
+global routes' estimates. A trial route of the same database, judged by
+the sign-off command for slack alone, gave +0.396 ns of setup and +0.071 ns
+of functional hold, and missed hold in shift by 0.148 ns at the ADC inputs.
 

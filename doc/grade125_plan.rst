@@ -1,0 +1,299 @@
+.. ===========================================================================
+.. grade125_plan.rst  Plan of the 125 MHz grade
+.. ===========================================================================
+
+=====================================
+Kangasala-CBF 125 MHz grade: the plan
+=====================================
+
+1. The grade
+============
+
+The 125 MHz grade is release 1.2 for a faster ring. Only the bunch clock
+and the clocks derived from it change, as the table below gives.
+
+==========  ================  ================  ================
+Clock       Release 1.2       Grade             Setup uncertainty
+==========  ================  ================  ================
+bclk        10.0 ns           8.0 ns            0.24 ns
+hclk        20.0 ns           16.0 ns           0.48 ns
+qclk        40.0 ns           32.0 ns           0.96 ns
+dac_clk     10.0 ns           8.0 ns            0.24 ns
+rclk        100 ns            100 ns            3.00 ns
+scan shift  40 ns             40 ns             1.20 ns
+==========  ================  ================  ================
+
+Everything else is release 1.2's: the function with ``CTRL.FB_TRIP``,
+``REVISION`` reading 1.2 (the part marking tells the grades apart), two
+lanes and 22,528 hclk cycles a transform, the ADC to DAC latency of 6.5
+bclk cycles at RTL, the pads with their pin positions and the outline,
+and the interface budgets at the pins (datasheet, 2.1, 4.1 and 4.6; the
+interface document, 1.3). The limits are the specification's level
+``kcbf125``. The testbench is frozen before any RTL change for the grade,
+so every change below keeps the cycle behaviour at the ports.
+
+2. Starting point
+=================
+
+Run 15 took the release 1.2 RTL unchanged through synthesis and the
+release flow at 8 ns, and a trial route of the same database was judged
+by the sign-off command for slack and clocks. The table below gives the
+worst slack of each path group at the slow corner (fast for hold) on the
+sign-off's extraction of the trial route, in the functional mode.
+
+=======================================  ========  ========  ==============================
+Group                                    Setup     Hold      Cause
+=======================================  ========  ========  ==============================
+ADC pins into the sample registers       +0.396    -0.148    delay chain sized for 10 ns;
+                                                   (shift)   shift hold at 0 ns from tester
+DAC registers to the DAC pins            +0.410    +0.676    window split unevenly
+History RAM read into filter products    +0.579    +0.155    0.6 ns of wire across the
+                                                             macro row, then the product
+Drive multiplier                         +0.690    +0.420    sine by amplitude
+Filter adder tree                        +0.700    +0.135    three-input sums
+SRAM access into the output registers    +0.768    +1.786    macro read time
+Register inputs of the SRAMs             +4.897    +0.071    hold at the macro pins
+bclk reset, recovery and removal         +3.107    +0.361    chain of ten repair buffers
+=======================================  ========  ========  ==============================
+
+The grade aims at +0.4 ns of setup (5 % of the period) on every group at
+sign-off, +1.0 ns on each side of the ADC window, and no hold below
++0.05 ns. Only the converter pins miss that aim. The plan nevertheless
+changes the filter read, which holds the longest path inside the core and
+depends most on placement.
+
+3. Changes by path group
+========================
+
+3.1 ADC sampling point
+----------------------
+
+The ADC data are valid from 5.0 to 10.0 ns after the rising bclk edge at
+the pins, and the sample registers keep taking the edge that ends the
+sample's cycle (datasheet, 4.1). The delay between the pad and the
+register must put that edge inside the window at every corner, and must
+also give hold in shift, where the tester drives the ADC pins.
+
+Two limits close the window at 8 ns. The pad cell passes a falling input
+in 1.32 ns and a rising one in 0.11 ns at the slow corner, so the longest
+and the shortest delay of one input lie well over a nanosecond apart. In
+shift the tester's budget has no hold after the bclk edge, so the
+shortest delay must exceed the clock arrival at the sample registers
+(2.7 ns at the slow corner). With four delay cells the trial route kept +0.396 ns of setup
+and missed shift hold by 0.148 ns, which leaves 0.25 ns for both.
+
+The grade therefore makes two changes.
+
+* Two delay cells in each ADC input in place of four (the flow setting
+  ``ADC_DELAY_STAGES``). Placed at global route in run 15's second trial,
+  this gave the margins below in the functional mode.
+* The shift budget of the ADC pins takes the ADC's own hold of 2.0 ns:
+  the test program changes the ADC pins 2.0 to 10.0 ns after bclk, as the
+  ADC does in operation. The grade's shift constraints set the minimum
+  input delay of ``adc_data`` and ``adc_rev`` from
+  ``constraints/kcbf_grade.tcl``, so the releases keep 0 ns, and the
+  sign-off configuration of the grade lists the ADC pins with this
+  budget. The integration notes state it for the tester.
+
+=============  ==========  ==========  ==========
+ADC margin     Slow        Typical     Fast
+=============  ==========  ==========  ==========
+Setup          +1.715      +1.843      +1.941
+Hold           +1.036      +1.339      +1.524
+=============  ==========  ==========  ==========
+
+These are global-route estimates. With the shift budget above, hold in
+shift equals the functional hold, since the sample registers hang on the
+same bclk tree in both modes (on the trial route the two differed by
+exactly the 2.0 ns of budget), so about +1.0 ns at the slow corner.
+
+3.2 DAC launch
+--------------
+
+The DAC registers launch on the rising bclk edge, and ``dac_clk`` is bclk
+inverted and delayed, so the DAC samples 1.6 cycles after the launch at
+the slow corner (8.8 ns of ``dac_clk`` delay after the falling bclk edge)
+and 1.0 cycle after it at the fast corner (4.3 ns). The window needs 4.0 ns
+of setup and 1.0 ns of hold, which leaves 3.0 ns of the 8 ns period for
+the spread of the launch. The spread is the pad's rise and fall into
+10 pF (4.53 and 3.73 ns at the slow corner in run 15), the register
+clock arrival (0.26 ns across the 14 registers) and the routes.
+
+The trial route split the slack at the slow corner into +0.410 ns of
+setup and +0.676 ns of hold. The grade lengthens the ``dac_clk`` line in
+``kcbf_clock_delay`` by one ``sg13g2_dlygate4sd1_1``, about 0.13 ns at the
+slow corner and 0.06 ns at the fast one, which centres the window at the
+slow corner. The DAC registers keep their clock branch, and the flow
+places them beside the east pads as now.
+
+=============  ==========  ==========  ==========
+DAC margin     Slow        Typical     Fast
+=============  ==========  ==========  ==========
+Setup          +0.54       +0.53       +0.48
+Hold           +0.54       +0.93       +1.22
+=============  ==========  ==========  ==========
+
+The figures are the trial's slacks moved by the added delay, scaled by
+corner as the ``dac_clk`` line scales (1.0, 0.65 and 0.45). The cell is
+chosen at the placed design of the grade from the measured split.
+
+3.3 Filter history read
+-----------------------
+
+The filter reads each bunch's history word ahead of its sample (datasheet,
+4.4): the read address is the bunch count of the sample at edge 2 plus a
+lead of 5, the macro's output is registered beside the macro, and taps 1
+to 7 are multiplied and summed before x arrives. In run 15 the register
+behind the macro stands at the macro row, and the path crosses the row to
+the filter band in two or three buffered wires (0.6 ns) before the 16 by
+12 bit product (about 5.5 ns).
+
+Since bunches come in a fixed order, the word can be read one cycle
+earlier. The grade reads with a lead of 6 and adds one register stage for
+the 84 bits of taps 1 to 7, placed by the flow in the filter band. Every
+later stage takes the new register in place of the macro's output
+register, so the products, the sums, the write-back at edge 3 and the
+tap mask keep their edges, and ``y`` is still registered at edge 4. The
+cases at the counter's changes are these.
+
+* First bunch after a marker that loads the counter (SEEK to CHECK, or a
+  move to CHECK): up to six words in flight were read for the old count.
+  In CHECK no history word is written and the DAC word is 0, and the fill
+  count is 0 in the first aligned turn, so no tap reads a word from before
+  the alignment (datasheet, 4.2 and 4.4).
+* The marker that completes the check, and a single marker error in
+  ALIGNED: the counter does not jump, so the words in flight are those of
+  the bunches that follow.
+* Core reset or ``rst_n``: the counter returns to SEEK and the read
+  address to its reset value; the first aligned turn again has fill 0.
+* The two ports of a history RAM never address one word in one cycle:
+  port A writes bunch b while port B reads bunch b + 6 (mod 176).
+
+The path from the macro's output register to the new register is a wire
+and no logic, and the product starts in the filter band. The expected
+setup of the group is +1.1 ns at the slow corner (the trial's +0.579 with
+the 0.6 ns of wire and buffers taken out, less the new register's
+clock-to-output and setup). The change costs 84 registers with scan.
+
+3.4 Drive, adder trees and SRAM reads
+-------------------------------------
+
+The drive multiplier (+0.690 ns), the filter adder tree (+0.700 ns), the
+drive's phase-step adder (+0.711 ns) and the SRAM reads into their output
+registers (+0.768 ns) meet the aim with their release RTL, and the plan
+leaves them. They lie inside the filter band between the history RAM
+rows, which the release floorplan already gives them (datasheet, 11.2).
+
+3.5 Clock tree
+--------------
+
+The tree keeps the release structure: trunk from the bclk pad to the
+three clock gates in the filter band, fanout of 8, buffers at most 400 um
+apart. On the trial route the bclk sinks arrive 2.56 ns after the pad at
+the slow corner against the 3.5 ns limit, and the clock check passed. The
+SRAM clock pins stay sinks of their port's tree with no offset. No useful
+skew is planned, since every group meets its aim without it and the
+hold at the SRAMs' register inputs (+0.071 ns at the fast corner) leaves
+nothing to spend. Hold repair keeps its margin of 0.1 ns at the macro
+pins.
+
+3.6 bclk reset distribution
+---------------------------
+
+In run 15 the bclk reset leaves its synchronizer through the bypass mux
+and a chain of ten repair buffers to the 2,114 register resets, 3.4 ns
+from the synchronizer's output at the slow corner after the tree. The grade builds the distribution by script after
+placement: the reset pins are clustered by location into groups of at
+most eight (the Liberty fanout limit), a buffer stands at each cluster's
+centre, and further levels join the clusters up to the mux, four levels
+in all. The tree's nets are ``dont_touch`` so that timing repair keeps
+them. The expected arrival is 1.5 to 2.0 ns after the synchronizer at the
+slow corner, which gives recovery over +4.5 ns. Removal is set by the
+registers nearest the mux, whose release passes the mux and the first
+buffers at the fast corner. In the trial that left +0.361 ns at a qclk
+register of the register file, and the tree's four levels keep the
+shortest branch about as long, so removal stays near +0.3 ns.
+
+3.7 FB_TRIP in the scan chains
+------------------------------
+
+From a fresh synthesis ``FB_TRIP`` is an ordinary register of the register
+file. The flow's scan swap takes it like every other flop (run 15 placed
+it as ``sg13g2_sdfrbpq_1``), and the chains are stitched by location. The
+chains then hold 4,213 flops, or 4,297 with the 84 registers of the
+filter read (3.3), cut into four chains within one flop of each other,
+and scan sets and observes ``FB_TRIP``. The datasheet's note on the untested flop (8.1)
+goes.
+
+3.8 Spare-cell groups
+---------------------
+
+Release 1.1 added the 30 spare-cell groups as an ECO. The grade places
+them in the flow after detailed placement, by the rule and at the centres
+of the datasheet's table (11.4): every input tied low, the flops' clock
+and reset tied low, ``dont_touch``, outside the chains. The flow checks
+that every register of the core lies within 200 um of a group.
+
+3.9 Pads, pins and outline
+--------------------------
+
+The pads, their order, the bond pads, the pins and the outline are
+release 1.2's, so that a board built for release 1.2 takes the grade. The
+grade's sign-off configuration gets a ``[frozen]`` table against the
+release 1.2 DEF that keeps ports, pins, pin order and outline.
+
+3.10 Constraints
+----------------
+
+The grade's constraints are the release SDC files with
+``KCBF_GRADE=125``, which sets the periods, the setup uncertainty (3 % of
+each period) and the crossing bounds of one period of the faster clock
+(8 ns for rclk to bclk and for the asynchronous inputs, 32 ns for the ring
+handshake's fields in either direction). The ADC window (2.0 and 5.0 ns),
+the DAC window (-1.0 and 4.0 ns) and the ring budgets are those of the
+pins and do not change. No multicycle path is set. The only new item is
+the ADC pins' shift budget of 3.1.
+
+4. Transform schedule
+=====================
+
+Every schedule of the chip counts cycles, so the grade keeps each ratio.
+The capture interval of 320 turns is 320 x 176 x 8 ns = 450.6 us. A
+transform takes 22,528 hclk cycles, 360.4 us at 16 ns, and its set-up 49
+hclk cycles, 0.8 us, so a capture's transform ends 89 us before the next
+capture is due. The fit takes each set of two envelopes in 4 + 16 x 2 =
+36 qclk cycles, within the 88 qclk cycles between sets (datasheet, 6.3),
+1.15 us of 2.82 us at 32 ns.
+
+5. Expected slack
+=================
+
+The table below gives the slack expected at sign-off after the changes,
+at the slow corner for setup and the fast corner for hold.
+
+=======================================  ==============  ==============
+Group                                    Setup           Hold
+=======================================  ==============  ==============
+ADC window, functional                   +1.0 or more    +1.0 or more
+ADC pins, shift hold                     \-              about +1.0
+DAC window                               about +0.5      about +0.5
+History RAM read into filter products    about +1.1      +0.15
+Drive multiplier                         +0.69           +0.42
+Filter adder tree                        +0.70           +0.13
+SRAM access, register inputs of SRAMs    +0.77           +0.07
+bclk reset                               +4.5 or more    about +0.3
+=======================================  ==============  ==============
+
+Setup is then set by the drive multiplier and the adder tree near
++0.7 ns, and hold by the SRAMs' register inputs. The estimates rest on
+the trial route of the unchanged RTL and on global-route estimates of
+the ADC trial; the grade's layout will measure each.
+
+6. Verification
+===============
+
+The frozen testbench runs at 8 ns in CI under the grade's sign-off
+configuration, and at 10 ns and 8 ns on every release in ``make signoff``.
+Each change above keeps the ports' cycle behaviour, so the bench needs no
+change. The read-ahead is checked by the bench's marker, reset and filter
+runs at both periods, and by the model's vectors.
