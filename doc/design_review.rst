@@ -166,3 +166,56 @@ The findings below were adopted without a dedicated run.
 The question of ring bandwidth for reading all three chips' ratios every
 interval was not adopted. No read rate is required, and the results are
 double-buffered with a sequence number, so software reads at its own pace.
+
+6. Findings of the grade plan review
+====================================
+
+The plan of the 125 MHz grade was reviewed against the requirements, the
+datasheet and the interface document by a reviewer with no part in it,
+who worked these cases through it with the reports of run 15 and its
+trials: the path groups with each fix recomputed, the filter read-ahead
+at a counter load, a single and a repeated marker error, a core reset and
+the first aligned turn, the ADC and DAC windows at the three corners,
+hold between the trees at the fast corner, scan shift with the new
+registers, the reset's recovery and removal, the core reset at 8 ns, and
+the transform and fit schedules. The read-ahead, hold between the trees,
+scan, the core reset and the schedules held. The findings below are in
+the plan's figures and in two of its fixes, and the plan now carries
+each fix.
+
+=====  ===============================================  ========  ===============================================  ================================
+No.    Failing case                                     Severity  Fix                                              Covered by
+=====  ===============================================  ========  ===============================================  ================================
+G1     Two ADC delay cells leave 1.036 ns of hold at    high      Two ``dlygate4sd3`` and one ``dlygate4sd1``,     the grade's own check of 1.0 ns
+       the slow corner at global route, and the step              about 1.13 ns of hold and 1.55 ns of setup at    on each side of every ADC input
+       to sign-off measured on the same bit (-0.098               the slow corner; the delay line step takes a     at three corners, on its layout
+       ns) leaves 0.94 ns, under the 1.0 ns margin.               list of cells.
+G2     The DAC split comes from hold cells that         high      Before the tree no hold is judged at the DAC     sign-off output setup and hold
+       placement adds against the ideal 9.7 ns                    pins; the ``dac_clk`` line is chosen from        of ``dac_data`` at three
+       ``dac_clk`` latency, so it differs between                 propagated timing after the grade's tree.        corners, and a second placement
+       placements (+0.410/+0.676 ns on the trial                                                                   seed within 0.1 ns
+       route, +0.679/+0.162 ns on the second trial),
+       and the planned cell would leave -0.07 ns of
+       hold on the second.
+G3     The added ``dlygate4sd1`` is about 0.22, 0.14    medium    Liberty delays at its slew and load, and the     as G2
+       and 0.09 ns, not 0.13 and 0.06, and the 0.26 ns            DAC table and section 5 corrected; the 0.25
+       spread credited to the registers' clocks is                ns is named as derate.
+       the 5 % derate.
+G4     The +1.1 ns expected of the filter products      medium    The group's expectation is the least over its    path reports of the grade's
+       leaves out their ``coef_tap`` and ``tap_mask``             three operands, +0.5 to +1.0 ns.                 routed layout by startpoint
+       operands (+1.03 ns on the trial route, +0.54                                                                class
+       ns at the tree stage of the second trial).
+G5     ``dont_touch`` spare flops placed before the     medium    The groups are placed after the tree and         ``make grade-cts`` and the
+       tree stop the tree builder.                                before global routing.                           flow's 200 um spare check
+G6     Port B of a history RAM reads bunch b + 5 at     low       Stated as b + 5.                                 the bench's marker and filter
+       the edge where port A writes b, not b + 6.                                                                  runs with the wrapper assertion
+G7     The bclk reset tree has 1,959 sinks, not         low       Count corrected; the rclk reset keeps its        the tree script's printed sink
+       2,114; the rest are the rclk reset and the                 nets.                                            count against the recovery
+       synchronizers' inputs.                                                                                      checks
+G8     The transform ends 78 us before the next         low       Stated as 78 us.                                 ``bench_transform_cycles`` and
+       capture is due, not 89 us: the capture's own                                                                the sustained run without
+       eight turns were left out.                                                                                  ``OVERRUNS``
+G9     The ADC pins' scan budget of 2.0 ns contradicts  low       The grade's interface document gives the ADC     sign-off hold in shift on the
+       "interface budgets unchanged"; a release 1.2               pins this exception in its scan row, and the     ADC inputs with the new budget
+       test program would miss hold on the grade.                 plan says so.
+=====  ===============================================  ========  ===============================================  ================================

@@ -27,8 +27,9 @@ Everything else is release 1.2's: the function with ``CTRL.FB_TRIP``,
 ``REVISION`` reading 1.2 (the part marking tells the grades apart), two
 lanes and 22,528 hclk cycles a transform, the ADC to DAC latency of 6.5
 bclk cycles at RTL, the pads with their pin positions and the outline,
-and the interface budgets at the pins (datasheet, 2.1, 4.1 and 4.6; the
-interface document, 1.3). The limits are the specification's level
+and the functional interface budgets at the pins (datasheet, 2.1, 4.1
+and 4.6; the interface document, 1.3). The scan budget of the ADC pins
+changes (3.1). The limits are the specification's level
 ``kcbf125``. The testbench is frozen before any RTL change for the grade,
 so every change below keeps the cycle behaviour at the ports.
 
@@ -58,7 +59,9 @@ bclk reset, recovery and removal         +3.107    +0.361    chain of ten repair
 
 The grade aims at +0.4 ns of setup (5 % of the period) on every group at
 sign-off, +1.0 ns on each side of the ADC window, and no hold below
-+0.05 ns. Only the converter pins miss that aim. The plan nevertheless
++0.05 ns. The plan was reviewed by working cases through it; the findings
+and their fixes are in the design review (section 6), and the plan below
+includes the fixes. Only the converter pins miss that aim. The plan nevertheless
 changes the filter read, which holds the longest path inside the core and
 depends most on placement.
 
@@ -84,28 +87,44 @@ and missed shift hold by 0.148 ns, which leaves 0.25 ns for both.
 
 The grade therefore makes two changes.
 
-* Two delay cells in each ADC input in place of four (the flow setting
-  ``ADC_DELAY_STAGES``). Placed at global route in run 15's second trial,
-  this gave the margins below in the functional mode.
 * The shift budget of the ADC pins takes the ADC's own hold of 2.0 ns:
   the test program changes the ADC pins 2.0 to 10.0 ns after bclk, as the
   ADC does in operation. The grade's shift constraints set the minimum
   input delay of ``adc_data`` and ``adc_rev`` from
   ``constraints/kcbf_grade.tcl``, so the releases keep 0 ns, and the
   sign-off configuration of the grade lists the ADC pins with this
-  budget. The integration notes state it for the tester.
+  budget. The grade's interface document gives the ADC pins this
+  exception in its scan row, and the integration notes state it for the
+  tester. A release 1.2 test program, which drives them at the bclk edge,
+  would miss hold at the sample registers on the grade.
+* Two ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1`` in each
+  ADC input in place of four ``sg13g2_dlygate4sd3_1``. The flow's delay
+  line step takes a list of cells for this. With the shift budget above
+  the flow inserts no hold cells on the ADC inputs, and the chain is
+  sized on the grade's routed layout.
 
-=============  ==========  ==========  ==========
-ADC margin     Slow        Typical     Fast
-=============  ==========  ==========  ==========
-Setup          +1.715      +1.843      +1.941
-Hold           +1.036      +1.339      +1.524
-=============  ==========  ==========  ==========
+Two cells gave the margins below at global route in run 15's second
+trial. Moved by the global-route to sign-off step that run 15 measured on
+the same bit (hold -0.098, -0.037 and -0.007 ns, setup +0.030, +0.012 and
++0.009 ns), they would leave 0.94 ns of hold at the slow corner, under
+the 1.0 ns margin. The third, shorter cell adds about 0.20, 0.13 and
+0.09 ns (slow, typical, fast), which gives the expected margins in the
+last two rows.
 
-These are global-route estimates. With the shift budget above, hold in
-shift equals the functional hold, since the sample registers hang on the
-same bclk tree in both modes (on the trial route the two differed by
-exactly the 2.0 ns of budget), so about +1.0 ns at the slow corner.
+=====================  ==========  ==========  ==========
+ADC margin             Slow        Typical     Fast
+=====================  ==========  ==========  ==========
+Setup, two cells       +1.715      +1.843      +1.941
+Hold, two cells        +1.036      +1.339      +1.524
+Setup, expected        +1.55       +1.73       +1.86
+Hold, expected         +1.13       +1.43       +1.60
+=====================  ==========  ==========  ==========
+
+With the shift budget, hold in shift equals the functional hold, since
+the sample registers hang on the same bclk tree in both modes (on the
+trial route the two differed by exactly the 2.0 ns of budget). The
+sign-off asks only for a slack that is not negative, so the grade's own
+checks hold every ADC input to 1.0 ns on each side at each corner.
 
 3.2 DAC launch
 --------------
@@ -116,26 +135,37 @@ the slow corner (8.8 ns of ``dac_clk`` delay after the falling bclk edge)
 and 1.0 cycle after it at the fast corner (4.3 ns). The window needs 4.0 ns
 of setup and 1.0 ns of hold, which leaves 3.0 ns of the 8 ns period for
 the spread of the launch. The spread is the pad's rise and fall into
-10 pF (4.53 and 3.73 ns at the slow corner in run 15), the register
-clock arrival (0.26 ns across the 14 registers) and the routes.
+10 pF (4.53 and 3.73 ns at the slow corner in run 15), the 5 % derates on
+the 2.5 ns clock branch (0.25 ns; the 14 registers sit within 1 ps of
+each other) and the routes.
 
-The trial route split the slack at the slow corner into +0.410 ns of
-setup and +0.676 ns of hold. The grade lengthens the ``dac_clk`` line in
-``kcbf_clock_delay`` by one ``sg13g2_dlygate4sd1_1``, about 0.13 ns at the
-slow corner and 0.06 ns at the fast one, which centres the window at the
-slow corner. The DAC registers keep their clock branch, and the flow
-places them beside the east pads as now.
+The split of the window is not yet a property of the design. Before the
+tree the flow constraints give ``dac_clk`` its planned 9.7 ns at every
+corner, so hold repair at placement sees the DAC pins fail by 1.6 ns at
+the fast corner and puts delay cells into the DAC data paths in unequal
+amounts. The split at the slow corner was +0.410 and +0.676 ns (setup and
+hold) on the trial route, but +0.679 and +0.162 ns at global route in the
+second trial of the same netlist. The grade therefore makes two changes.
+
+* Until the tree is built, the flow constraints leave hold at the DAC
+  pins unjudged, so that placement adds no delay to the DAC data. After
+  the tree the propagated ``dac_clk`` times them at every corner.
+* The ``dac_clk`` line in ``kcbf_clock_delay`` is chosen from propagated
+  timing after the grade's tree. On the trial route one more
+  ``sg13g2_dlygate4sd1_1`` (about 0.22, 0.14 and 0.09 ns at the slow,
+  typical and fast corners at its slew and load) gives the margins below.
 
 =============  ==========  ==========  ==========
 DAC margin     Slow        Typical     Fast
 =============  ==========  ==========  ==========
-Setup          +0.54       +0.53       +0.48
-Hold           +0.54       +0.93       +1.22
+Setup          +0.62       +0.57       +0.50
+Hold           +0.45       +0.87       +1.18
 =============  ==========  ==========  ==========
 
-The figures are the trial's slacks moved by the added delay, scaled by
-corner as the ``dac_clk`` line scales (1.0, 0.65 and 0.45). The cell is
-chosen at the placed design of the grade from the measured split.
+The figures are the trial's slacks moved by the added delay with the
+derates. The DAC registers keep their clock branch, and the flow places
+them beside the east pads as now. A second placement with another seed
+must keep the split within 0.1 ns.
 
 3.3 Filter history read
 -----------------------
@@ -167,13 +197,18 @@ cases at the counter's changes are these.
 * Core reset or ``rst_n``: the counter returns to SEEK and the read
   address to its reset value; the first aligned turn again has fill 0.
 * The two ports of a history RAM never address one word in one cycle:
-  port A writes bunch b while port B reads bunch b + 6 (mod 176).
+  at the edge where port A writes bunch b, port B reads bunch b + 5 (mod
+  176), since the read address is loaded a cycle before the write.
 
 The path from the macro's output register to the new register is a wire
-and no logic, and the product starts in the filter band. The expected
-setup of the group is +1.1 ns at the slow corner (the trial's +0.579 with
-the 0.6 ns of wire and buffers taken out, less the new register's
-clock-to-output and setup). The change costs 84 registers with scan.
+and no logic, and the product starts in the filter band. The landing
+register only takes the place of the macro's output register as the
+launch, so the RAM operand of the products gains the 0.6 ns of wire,
+about +1.2 ns at the slow corner. The products' other operands,
+``coef_tap`` and ``tap_mask``, keep their paths: +1.03 ns on the trial
+route, and +0.54 ns at the tree stage of the second trial. The group's
+expected setup is therefore the least of the three, +0.5 to +1.0 ns on
+the placements seen. The change costs 84 registers with scan.
 
 3.4 Drive, adder trees and SRAM reads
 -------------------------------------
@@ -201,18 +236,24 @@ pins.
 ---------------------------
 
 In run 15 the bclk reset leaves its synchronizer through the bypass mux
-and a chain of ten repair buffers to the 2,114 register resets, 3.4 ns
-from the synchronizer's output at the slow corner after the tree. The grade builds the distribution by script after
-placement: the reset pins are clustered by location into groups of at
-most eight (the Liberty fanout limit), a buffer stands at each cluster's
-centre, and further levels join the clusters up to the mux, four levels
-in all. The tree's nets are ``dont_touch`` so that timing repair keeps
-them. The expected arrival is 1.5 to 2.0 ns after the synchronizer at the
-slow corner, which gives recovery over +4.5 ns. Removal is set by the
-registers nearest the mux, whose release passes the mux and the first
-buffers at the fast corner. In the trial that left +0.361 ns at a qclk
-register of the register file, and the tree's four levels keep the
-shortest branch about as long, so removal stays near +0.3 ns.
+and a chain of ten repair buffers to its 1,959 register resets, 3.4 ns
+from the synchronizer's output at the slow corner after the tree. The
+2,114 recovery checks also count the 151 registers of the rclk reset and
+the synchronizers' own inputs, which keep their nets.
+
+The grade builds the bclk distribution by script after placement. The
+reset pins are clustered by location into groups of at most eight (the
+Liberty fanout limit), a buffer stands at each cluster's centre, and
+further levels join the clusters up to the mux: 245, 31, 4 and 1
+buffers. The tree's nets are ``dont_touch`` so that timing repair keeps
+them, and the script prints its sink count, which must equal the
+recovery checks that start at the synchronizer. The expected arrival is
+1.5 to 2.0 ns after the synchronizer at the slow corner, which gives
+recovery over +4.5 ns. Removal is set by the registers nearest the mux,
+whose release passes the mux and the first buffers at the fast corner.
+In the trial that left +0.361 ns at a qclk register of the register file,
+and the tree's four levels keep the shortest branch about as long, so
+removal stays near +0.3 ns.
 
 3.7 FB_TRIP in the scan chains
 ------------------------------
@@ -229,10 +270,12 @@ goes.
 ---------------------
 
 Release 1.1 added the 30 spare-cell groups as an ECO. The grade places
-them in the flow after detailed placement, by the rule and at the centres
-of the datasheet's table (11.4): every input tied low, the flops' clock
-and reset tied low, ``dont_touch``, outside the chains. The flow checks
-that every register of the core lies within 200 um of a group.
+them in the flow after the clock tree and before global routing, in free
+sites at the centres of the datasheet's table (11.4) and by its rule:
+every input tied low, the flops' clock and reset tied low, ``dont_touch``,
+outside the chains. A ``dont_touch`` flop stops the tree builder, so the
+groups must not stand in the database while the tree is built. The flow
+checks that every register of the core lies within 200 um of a group.
 
 3.9 Pads, pins and outline
 --------------------------
@@ -251,17 +294,19 @@ each period) and the crossing bounds of one period of the faster clock
 (8 ns for rclk to bclk and for the asynchronous inputs, 32 ns for the ring
 handshake's fields in either direction). The ADC window (2.0 and 5.0 ns),
 the DAC window (-1.0 and 4.0 ns) and the ring budgets are those of the
-pins and do not change. No multicycle path is set. The only new item is
-the ADC pins' shift budget of 3.1.
+pins and do not change. No multicycle path is set. The new items are
+the ADC pins' shift budget of 3.1 and, before the tree, no hold judged at
+the DAC pins (3.2).
 
 4. Transform schedule
 =====================
 
 Every schedule of the chip counts cycles, so the grade keeps each ratio.
-The capture interval of 320 turns is 320 x 176 x 8 ns = 450.6 us. A
-transform takes 22,528 hclk cycles, 360.4 us at 16 ns, and its set-up 49
-hclk cycles, 0.8 us, so a capture's transform ends 89 us before the next
-capture is due. The fit takes each set of two envelopes in 4 + 16 x 2 =
+The capture interval of 320 turns is 320 x 176 x 8 ns = 450.6 us. From
+the start of a capture, the capture itself takes eight turns (11.3 us),
+the transform's set-up 49 hclk cycles (0.8 us) and the transform 22,528
+hclk cycles (360.4 us at 16 ns), so a capture's transform ends 78 us
+before the next capture is due. The fit takes each set of two envelopes in 4 + 16 x 2 =
 36 qclk cycles, within the 88 qclk cycles between sets (datasheet, 6.3),
 1.15 us of 2.82 us at 32 ns.
 
@@ -274,18 +319,18 @@ at the slow corner for setup and the fast corner for hold.
 =======================================  ==============  ==============
 Group                                    Setup           Hold
 =======================================  ==============  ==============
-ADC window, functional                   +1.0 or more    +1.0 or more
-ADC pins, shift hold                     \-              about +1.0
-DAC window                               about +0.5      about +0.5
-History RAM read into filter products    about +1.1      +0.15
+ADC window, functional                   about +1.5      about +1.1
+ADC pins, shift hold                     \-              about +1.1
+DAC window                               about +0.6      about +0.45
+History RAM read into filter products    +0.5 to +1.0    +0.15
 Drive multiplier                         +0.69           +0.42
 Filter adder tree                        +0.70           +0.13
 SRAM access, register inputs of SRAMs    +0.77           +0.07
 bclk reset                               +4.5 or more    about +0.3
 =======================================  ==============  ==============
 
-Setup is then set by the drive multiplier and the adder tree near
-+0.7 ns, and hold by the SRAMs' register inputs. The estimates rest on
+Setup is then set by the filter products, the drive multiplier and the
+adder tree at +0.5 to +0.7 ns, and hold by the SRAMs' register inputs. The estimates rest on
 the trial route of the unchanged RTL and on global-route estimates of
 the ADC trial; the grade's layout will measure each.
 
