@@ -91,10 +91,10 @@ index 0000000..c9c1a32
 +
 +endmodule
 diff --git a/tb/kcbf_tb.sv b/tb/kcbf_tb.sv
-index 3321973..83edc91 100644
+index 92c3b07..648d445 100644
 --- a/tb/kcbf_tb.sv
 +++ b/tb/kcbf_tb.sv
-@@ -1386,6 +1386,7 @@ module kcbf_tb;
+@@ -1423,6 +1423,7 @@ module kcbf_tb;
              $sformatf("STATUS %h halfway through the transform of capture %0d", status, k + 1));
        reg_read(ADDR_RESULT_SEQ, seq);
        check(seq[15:0] == k, $sformatf("RESULT_SEQ %0d halfway through the transform of capture %0d", seq[15:0], k + 1));
@@ -102,7 +102,7 @@ index 3321973..83edc91 100644
  
        wait_line(start + capture_cycles + xform_cycles - 400);
        do begin
-@@ -1719,9 +1720,10 @@ module kcbf_tb;
+@@ -1756,9 +1757,10 @@ module kcbf_tb;
    task automatic expect_reset_values(input bit full, input logic [31:0] ring_timeouts, input string what);
      logic [11:0] addresses [$];
  
@@ -116,7 +116,7 @@ index 3321973..83edc91 100644
      if (full) begin
        for (int a = 'h011; a <= 'h023; a++) if (a != 'h01D) addresses.push_back(a[11:0]);
        for (int m = 0; m < SLOTS; m++) addresses.push_back(ADDR_MODE_TABLE + m[11:0]);
-@@ -1763,39 +1765,40 @@ module kcbf_tb;
+@@ -1800,39 +1802,40 @@ module kcbf_tb;
  
    // Frames of a core reset of `length` rclk cycles: a core write of
    // FIT_P_INIT cut short by frame 1, which sets the bit, frame 2, which
@@ -168,7 +168,7 @@ index 3321973..83edc91 100644
    endfunction
  
    // Registers that resume_traffic writes, and the reset bit itself
-@@ -1974,6 +1977,7 @@ module kcbf_tb;
+@@ -2011,6 +2014,7 @@ module kcbf_tb;
      bit          reached;
      int          first_ok = -1;
      int          gaps [$] = '{13, 15, 16, 17, 18, 22};
@@ -176,7 +176,7 @@ index 3321973..83edc91 100644
      int          cleared  = 0;
  
      note($sformatf("seed %0d", seed));
-@@ -1984,6 +1988,7 @@ module kcbf_tb;
+@@ -2021,6 +2025,7 @@ module kcbf_tb;
      start_traffic();
      wait_results(1, transform_us() + 300.0, reached);
      wait_turns($urandom_range(1, 30));
@@ -184,7 +184,7 @@ index 3321973..83edc91 100644
      reg_read(ADDR_RESULT_VALID, valid);
      if (valid == 0) note("no valid result before the reset, the clearing of RESULT_VALID is not shown");
      fork
-@@ -2057,6 +2062,11 @@ module kcbf_tb;
+@@ -2094,6 +2099,11 @@ module kcbf_tb;
          check(status == ST_RESET, $sformatf("read during the core reset answered %s", status_name(status)));
          ring_write(dut_hop(), ADDR_FIR_COEF, 32'h1234, status);
          check(status == ST_RESET, $sformatf("write during the core reset answered %s", status_name(status)));
@@ -196,7 +196,7 @@ index 3321973..83edc91 100644
          ring_read(dut_hop(), ADDR_CORE_RESET, data, status);
          check(status == ST_OK && data == 32'h1, $sformatf("CORE_RESET reads %h (%s) while set", data, status_name(status)));
          ring_read(dut_hop(), ADDR_RING_TIMEOUTS, data, status);
-@@ -2100,6 +2110,14 @@ module kcbf_tb;
+@@ -2137,6 +2147,14 @@ module kcbf_tb;
      ring_read(dut_hop(), ADDR_ID, data, status);
      check(status == ST_OK && data == CHIP_ID, $sformatf("read after the core reset answered %s with %h", status_name(status), data));
  
@@ -211,7 +211,7 @@ index 3321973..83edc91 100644
      // traffic comes back after all of it
      start_traffic();
      wait_turns(4);
-@@ -2124,8 +2142,8 @@ module kcbf_tb;
+@@ -2161,8 +2179,8 @@ module kcbf_tb;
    endtask
  
    task automatic test_ring();
@@ -222,7 +222,7 @@ index 3321973..83edc91 100644
      logic [3:0]   commands [$] = '{4'h0, 4'h3, 4'h4, 4'h7, 4'h9, 4'hF};
      logic [167:0] frames [$];
      int           lengths [$];
-@@ -2135,6 +2153,7 @@ module kcbf_tb;
+@@ -2172,6 +2190,7 @@ module kcbf_tb;
      chain_mode = 1;
      ring_depth = 3;
      chip_reset();
@@ -230,7 +230,7 @@ index 3321973..83edc91 100644
      read_lanes();
  
      // hop counts 0, 1 and 2, and frames that no chip serves
-@@ -2153,6 +2172,12 @@ module kcbf_tb;
+@@ -2190,6 +2209,12 @@ module kcbf_tb;
      expect_access(1, CMD_READ, ADDR_FIR_COEF + 3, 0, ST_OK, 32'h1234, "after frames for other chips");
      expect_access(1, CMD_READ, ADDR_CTRL, 0, ST_OK, 32'h0, "after frames for other chips");
  
@@ -243,7 +243,7 @@ index 3321973..83edc91 100644
      // BAD_ADDR and BAD_CMD
      foreach (unmapped[i]) begin
        expect_access(1, CMD_READ, unmapped[i], 0, ST_BAD_ADDR, 0, "unmapped read");
-@@ -2169,10 +2194,13 @@ module kcbf_tb;
+@@ -2206,10 +2231,13 @@ module kcbf_tb;
      // frames pass the chip while its core is in reset
      expect_access(1, CMD_WRITE, ADDR_CORE_RESET, 32'h1, ST_OK, 0, "core reset");
      expect_access(1, CMD_READ, ADDR_ID, 0, ST_RESET, 0, "core reset");
@@ -257,10 +257,10 @@ index 3321973..83edc91 100644
      expect_access(1, CMD_WRITE, ADDR_FIR_COEF + 3, 32'h1234, ST_OK, 0, "after the core reset");
      expect_access(1, CMD_WRITE, ADDR_FIR_COEF + 5, 32'h5678, ST_OK, 0, "after the core reset");
  
-@@ -2245,11 +2273,11 @@ module kcbf_tb;
+@@ -2315,11 +2343,11 @@ module kcbf_tb;
      longint      stop_at;
      bit          reached;
-     int          cycles_per_rclk = int'(rclk_period / bclk_period);
+     longint      fit_middle;
 -    logic [11:0] read_only [$] = '{ADDR_ID, ADDR_CONFIG, ADDR_MARKER_ERRORS, ADDR_TRIGGER_IGNORED, ADDR_OVERRUNS,
 -                                   ADDR_CAPTURE_ABORTS, ADDR_CAPTURES, ADDR_XFORM_CYCLES, ADDR_RESULT_SEQ,
 +    logic [11:0] read_only [$] = '{ADDR_ID, ADDR_CONFIG, ADDR_REVISION, ADDR_MARKER_ERRORS, ADDR_TRIGGER_IGNORED,

@@ -334,10 +334,10 @@ index 590b611..0204f10 100644
            cfg_capture_auto <= req_wdata[3];
          end
 diff --git a/tb/kcbf_tb.sv b/tb/kcbf_tb.sv
-index 83edc91..8f70cf8 100644
+index 648d445..40ae0fd 100644
 --- a/tb/kcbf_tb.sv
 +++ b/tb/kcbf_tb.sv
-@@ -217,6 +217,7 @@ module kcbf_tb;
+@@ -228,6 +228,7 @@ module kcbf_tb;
    bit     marker_on    = 0;
    longint marker_base  = 0;
    longint marker_drop  = -1;
@@ -345,7 +345,7 @@ index 83edc91..8f70cf8 100644
    longint impulse_cycle = -1;
    int     impulse_value = 0;
  
-@@ -229,6 +230,9 @@ module kcbf_tb;
+@@ -240,6 +241,9 @@ module kcbf_tb;
    int     rec_kind   [1024];
    int     rec_expect [1024];
    int     rec_alt    [1024];
@@ -355,7 +355,7 @@ index 83edc91..8f70cf8 100644
    int     rec_bunch  [1024];
    longint rec_line   [1024];
  
-@@ -276,6 +280,13 @@ module kcbf_tb;
+@@ -287,6 +291,13 @@ module kcbf_tb;
    longint      fe_loose_until  = -1;
  
    bit          model_fb_on     = 0;
@@ -369,7 +369,7 @@ index 83edc91..8f70cf8 100644
    int          model_c0        = 0;
    logic [13:0] model_table [BUNCHES];
  
-@@ -301,6 +312,12 @@ module kcbf_tb;
+@@ -312,6 +323,12 @@ module kcbf_tb;
      fe_candidate  = 0;
      fe_errors     = 0;
      model_fb_on   = 0;
@@ -382,7 +382,7 @@ index 83edc91..8f70cf8 100644
      model_c0      = 0;
      model_burst   = 0;
      burst_pending = 0;
-@@ -317,8 +334,9 @@ module kcbf_tb;
+@@ -328,8 +345,9 @@ module kcbf_tb;
      foreach (table_pending[b]) table_pending[b] = 0;
    endfunction
  
@@ -393,7 +393,7 @@ index 83edc91..8f70cf8 100644
      case (fe_state)
        SEEK: begin
          if (marker) begin
-@@ -348,14 +366,44 @@ module kcbf_tb;
+@@ -359,14 +377,44 @@ module kcbf_tb;
              fe_candidate  = 1;
              fe_cand_count = count;
              fe_cand_turn  = fe_turn;
@@ -439,7 +439,7 @@ index 83edc91..8f70cf8 100644
    endfunction
  
    // Steps the excitations by one sample and returns their sum.
-@@ -390,10 +438,10 @@ module kcbf_tb;
+@@ -401,10 +449,10 @@ module kcbf_tb;
      return sum;
    endfunction
  
@@ -452,7 +452,7 @@ index 83edc91..8f70cf8 100644
      return sat(longint'(feedback) + (word[13] ? excitation : 0), 14);
    endfunction
  
-@@ -417,14 +465,16 @@ module kcbf_tb;
+@@ -428,14 +476,16 @@ module kcbf_tb;
      int     slot   = int'(n % 1024);
      longint line;
  
@@ -471,7 +471,7 @@ index 83edc91..8f70cf8 100644
          case (pattern)
            PAT_NOISE:   value = noise_sample(n);
            PAT_MODES:   value = mode_sample(n);
-@@ -435,7 +485,9 @@ module kcbf_tb;
+@@ -446,7 +496,9 @@ module kcbf_tb;
            default:     value = 0;
          endcase
  
@@ -482,7 +482,7 @@ index 83edc91..8f70cf8 100644
          excitation      = model_excitation();
          rec_bunch[slot] = fe_count;
          if (fe_state != ALIGNED) begin
-@@ -443,12 +495,23 @@ module kcbf_tb;
+@@ -454,12 +506,23 @@ module kcbf_tb;
            rec_expect[slot] = 0;
          end else if (table_pending[fe_count]) begin
            rec_kind[slot]   = REC_TABLE;
@@ -511,7 +511,7 @@ index 83edc91..8f70cf8 100644
          end
        end
  
-@@ -500,6 +563,18 @@ module kcbf_tb;
+@@ -511,6 +574,18 @@ module kcbf_tb;
  
    table_seen_t table_log [$];
  
@@ -530,7 +530,7 @@ index 83edc91..8f70cf8 100644
    // latency probe
    bit     probe_armed = 0;
    real    probe_launch = 0.0;
-@@ -525,6 +600,14 @@ module kcbf_tb;
+@@ -536,6 +611,14 @@ module kcbf_tb;
          if (seen !== 0)
            fail($sformatf("DAC %h during or just after a reset, expected 0", seen));
        end else begin
@@ -545,7 +545,7 @@ index 83edc91..8f70cf8 100644
          case (rec_kind[slot])
            REC_EXACT:
              if (seen !== dac_word(rec_expect[slot]))
-@@ -1022,6 +1105,9 @@ module kcbf_tb;
+@@ -1058,6 +1141,9 @@ module kcbf_tb;
      #(bclk_period * 0.2);
      rst_n         = 1'b1;
      release_cycle = cycle;
@@ -555,7 +555,7 @@ index 83edc91..8f70cf8 100644
      checks_live   = 1;
      ring_abort    = 0;
      ring_restart();
-@@ -1037,6 +1123,7 @@ module kcbf_tb;
+@@ -1073,6 +1159,7 @@ module kcbf_tb;
    task automatic start_markers(input int lead = 40);
      sync_bclk();
      marker_drop  = -1;
@@ -563,7 +563,7 @@ index 83edc91..8f70cf8 100644
      marker_base  = cycle + lead;
      marker_on    = 1;
    endtask
-@@ -1058,8 +1145,28 @@ module kcbf_tb;
+@@ -1094,8 +1181,28 @@ module kcbf_tb;
    task automatic setup_feedback(input logic [31:0] ctrl = CTRL_FB_ON);
      reg_write(ADDR_FIR_COEF, 32'h4000);
      reg_write(ADDR_CTRL, ctrl);
@@ -594,7 +594,7 @@ index 83edc91..8f70cf8 100644
    endtask
  
    task automatic pulse_capture_trigger();
-@@ -1750,6 +1857,7 @@ module kcbf_tb;
+@@ -1787,6 +1894,7 @@ module kcbf_tb;
      while (redge < set_edge + 3) @(posedge rclk);
      marker_on = 0;
      model_reset();
@@ -602,7 +602,7 @@ index 83edc91..8f70cf8 100644
      dac_force_zero = 1;
      dac_check_on   = 1;
    endtask
-@@ -2118,6 +2226,13 @@ module kcbf_tb;
+@@ -2155,6 +2263,13 @@ module kcbf_tb;
        expect_window_read(revision_gaps[i], status, data, "core reset of minimum length in mid-traffic:", ADDR_REVISION);
      end
  
@@ -616,7 +616,7 @@ index 83edc91..8f70cf8 100644
      // traffic comes back after all of it
      start_traffic();
      wait_turns(4);
-@@ -2378,7 +2493,7 @@ module kcbf_tb;
+@@ -2453,7 +2568,7 @@ module kcbf_tb;
        reg_write(addr, previous);
      end
      reg_write(ADDR_CTRL, 32'hFFFF_FEF7);
@@ -625,7 +625,7 @@ index 83edc91..8f70cf8 100644
      reg_write(ADDR_CTRL, CTRL_FB_ON);
      wait_turns(2);
      dac_check_on = 1;
-@@ -2758,6 +2873,206 @@ module kcbf_tb;
+@@ -2833,6 +2948,206 @@ module kcbf_tb;
      reg_expect(ADDR_STATUS, STATUS_ALIGNED, "at the end:");
    endtask
  
@@ -832,7 +832,7 @@ index 83edc91..8f70cf8 100644
    // ==========================================================================
    // Run
    // ==========================================================================
-@@ -2773,6 +3088,7 @@ module kcbf_tb;
+@@ -2848,6 +3163,7 @@ module kcbf_tb;
        "shared":              return 4000.0;
        "ring":                return 1500.0;
        "clocks":              return 1300.0;
@@ -840,7 +840,7 @@ index 83edc91..8f70cf8 100644
        default:               return 800.0;
      endcase
    endfunction
-@@ -2791,6 +3107,7 @@ module kcbf_tb;
+@@ -2866,6 +3182,7 @@ module kcbf_tb;
        "ring":     test_ring();
        "errors":   test_errors();
        "shared":   test_shared();

@@ -23,6 +23,7 @@ module kcbf_tb;
   // Read before any clock starts, since bclk_period sets the first edge.
   initial begin
     if (!$value$plusargs("period_ns=%f", bclk_period)) bclk_period = 10.0;
+    if (!$value$plusargs("rclk_period_ns=%f", rclk_period)) rclk_period = 100.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_list)) test_list = "";
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) watchdog_us = 0.0;
@@ -58,7 +59,8 @@ module kcbf_tb;
   end
 
   // The first rclk edge is placed so that no rclk edge meets a bclk edge, an
-  // ADC change or a reset release.
+  // ADC change or a reset release at rclk 100 ns and bclk 10 or 8 ns. At
+  // another rclk period the edges drift across the bclk cycle.
   initial begin
     #(47.5);
     while (!done) begin
@@ -178,6 +180,15 @@ module kcbf_tb;
   // A case gets the time that its stream and reads need.
   function automatic void extend_watchdog(real us);
     if ($realtime / 1000.0 + us > watchdog_us) watchdog_us = $realtime / 1000.0 + us;
+  endfunction
+
+  // Time budgets are sized at bclk 10 ns and rclk 100 ns, and slower clocks
+  // stretch them in proportion.
+  function automatic real budget_scale();
+    real scale = 1.0;
+    if (bclk_period / 10.0 > scale) scale = bclk_period / 10.0;
+    if (rclk_period / 100.0 > scale) scale = rclk_period / 100.0;
+    return scale;
   endfunction
 
   initial begin : watchdog
@@ -849,8 +860,8 @@ module kcbf_tb;
     bclk_stop = 0;
   endtask
 
-  // The pulses start 21 ns after the rclk edge, so none of their edges meets
-  // an rclk edge at a bclk period of 10 ns.
+  // The pulses start 21 ns after the rclk edge, an odd number of ns, so
+  // none of their edges meets an rclk edge at rclk 100 ns and bclk 10 or 8 ns.
   task automatic pulse_bclk_at(input longint e, input int pulses);
     while (redge < e) @(posedge rclk);
     #(21.0);
@@ -967,6 +978,31 @@ module kcbf_tb;
   task automatic wait_turns(int n);
     wait_cycles(n * BUNCHES);
   endtask
+
+  // ---------------------------------------------------------------- ring timing
+  // Ring times in bclk cycles, from the two periods. An access sends its
+  // frame from the first rclk edge after the call, and the chip takes the
+  // last WDATA nibble POS_WAIT + 1 edges after that one.
+  function automatic real rclk_cycles(real n);
+    return n * rclk_period / bclk_period;
+  endfunction
+
+  // from the call to the earliest edge that can take the access
+  function automatic longint access_lead();
+    return longint'(rclk_cycles(POS_WAIT + 1 + (chain_mode ? 1 : 0)));
+  endfunction
+
+  // from the call to the return of a whole frame, at most
+  function automatic longint access_cycles();
+    return longint'(rclk_cycles(FRAME_NIBBLES + ring_depth + 3));
+  endfunction
+
+  // bclk cycle in which the chip took the last WDATA nibble of the last
+  // frame sent, with bclk running since
+  function automatic longint last_taken_cycle();
+    real taken_time = edge_time(dut_sample_edge(POS_WAIT - 1));
+    return cycle - longint'($ceil((cycle_time - taken_time) / bclk_period));
+  endfunction
 
   // Waits for a rising bclk edge and lets the cycle count settle.
   task automatic sync_bclk();
@@ -1263,7 +1299,8 @@ module kcbf_tb;
 
     load_case(name, ok);
     if (!ok) return;
-    extend_watchdog(vector_lines * bclk_period / 1000.0 + 1500.0 + 5.0 * case_reads.size());
+    extend_watchdog(vector_lines * bclk_period / 1000.0 + 1500.0 * budget_scale() +
+                    case_reads.size() * (FRAME_NIBBLES + 8) * rclk_period / 1000.0);
     note($sformatf("case %s: %0d lines, %0d captures, %0d results, %0d reads",
                    name, vector_lines, case_captures, case_results, case_reads.size()));
 
@@ -1291,8 +1328,7 @@ module kcbf_tb;
     fork
       foreach (case_writes[i])
         if (case_writes[i].cycle < vector_lines) begin
-          // The write lands about 14 rclk cycles after the frame starts.
-          wait_line(case_writes[i].cycle - 14 * int'(rclk_period / bclk_period));
+          wait_line(case_writes[i].cycle - access_lead());
           reg_write(case_writes[i].addr, case_writes[i].data);
         end
     join_none
@@ -1304,7 +1340,7 @@ module kcbf_tb;
     foreach (case_writes[i])
       if (case_writes[i].cycle >= vector_lines)
         reg_write(case_writes[i].addr, case_writes[i].data);
-    wait_results(case_results, 800.0, reached);
+    wait_results(case_results, transform_us() + 350.0, reached);
 
     foreach (case_reads[i]) begin
       longint got;
@@ -1358,8 +1394,9 @@ module kcbf_tb;
   endtask
 
   // Publication follows every capture before the next one is due. The
-  // stream line of a read is taken when its frame has returned, between 90
-  // and 330 cycles after the access, so every window below has a margin.
+  // stream line of a read is taken when its frame has returned, about 31
+  // rclk cycles after the chip took the access, and every window below
+  // leaves a margin for it at a bclk period of 8 ns or more.
   task automatic watch_publication(input longint first_start, input int interval, input int captures);
     longint      capture_cycles = CAPTURE_TURNS * BUNCHES;
     longint      xform_cycles   = 2 * transform_hclk(lanes);
@@ -1954,7 +1991,7 @@ module kcbf_tb;
       begin
         wait (frame_edges.size() == frames.size());
         wait_redge(dut_sample_edge(POS_WAIT - 1, 1) + offset);
-        #($urandom_range(0, 98) * 1.0);
+        #($urandom_range(0, 98) * rclk_period / 100.0);
         chip_reset(1000.0);
       end
     join
@@ -1990,7 +2027,7 @@ module kcbf_tb;
       ring_access(dut_hop(), CMD_READ, ADDR_RESULT_SEQ, 32'h0, data, status, 1);
       begin
         wait_rclk($urandom_range(1, 40));
-        #($urandom_range(0, 99) * 1.0);
+        #($urandom_range(0, 99) * rclk_period / 100.0);
         chip_reset(1000.0);
       end
     join
@@ -2220,6 +2257,39 @@ module kcbf_tb;
     while (cycle < n) @(posedge bclk);
   endtask
 
+  // A read reaches the register file up to one rclk cycle after
+  // access_lead(), plus two or three qclk cycles through the synchronizer.
+  function automatic longint read_lead();
+    return access_lead() + longint'(rclk_cycles(0.5)) + 8;
+  endfunction
+
+  // Issues the read so that the register file takes it within about half an
+  // rclk cycle and four bclk cycles of cycle n.
+  task automatic reg_expect_at(input longint n, input logic [11:0] addr, input logic [31:0] expected,
+                               input string what);
+    check(cycle <= n - read_lead(), $sformatf("%s read placed at cycle %0d is already late", what, n));
+    wait_cycle(n - read_lead());
+    reg_expect(addr, expected, what);
+  endtask
+
+  // Middle of the first fit of an envelope set that lies after cycle after,
+  // for the capture started at cycle start (datasheet, 5.2 and 6.3). The
+  // transform reads its first sample 24 L + 1 hclk cycles after the
+  // capture, the set of each turn reaches the fit at the end of that turn,
+  // and an update set keeps it busy for 4 + 16 L qclk cycles. The sets of
+  // turns 0 and 1 are short and are skipped. The hand-over and the register
+  // stages that the datasheet does not count delay the set by about 20 bclk
+  // cycles, well inside half the window.
+  function automatic longint fit_busy_cycle(input longint start, input longint after);
+    longint first_read = start + CAPTURE_TURNS * BUNCHES + 2 * (24 * lanes + 1);
+    for (int g = 0; g < (SLOTS + lanes - 1) / lanes; g++)
+      for (int t = 2; t < CAPTURE_TURNS; t++) begin
+        longint middle = first_read + 2 * (g * GROUP_HCLK + (t + 1) * BUNCHES) + 2 * (4 + 16 * lanes);
+        if (middle >= after) return middle;
+      end
+    return -1;
+  endfunction
+
   // A trigger in the middle of a turn starts a capture at the next turn.
   task automatic trigger_capture(output longint start);
     wait_bunch(60);
@@ -2244,7 +2314,7 @@ module kcbf_tb;
     longint      due_first;
     longint      stop_at;
     bit          reached;
-    int          cycles_per_rclk = int'(rclk_period / bclk_period);
+    longint      fit_middle;
     logic [11:0] read_only [$] = '{ADDR_ID, ADDR_CONFIG, ADDR_MARKER_ERRORS, ADDR_TRIGGER_IGNORED, ADDR_OVERRUNS,
                                    ADDR_CAPTURE_ABORTS, ADDR_CAPTURES, ADDR_XFORM_CYCLES, ADDR_RESULT_SEQ,
                                    ADDR_RESULT_VALID, ADDR_CLOCK_PHASE, ADDR_RESULT_RE + 12'd3, ADDR_RESULT_IM + 12'd17,
@@ -2285,19 +2355,24 @@ module kcbf_tb;
     pulse_capture_trigger();
     wait_cycle(start + 9 * BUNCHES + 20);
     expect_counters(1, 1, 0, 1, 1, "after a trigger during a capture:");
-    reg_expect(ADDR_STATUS, STATUS_ALIGNED | STATUS_XFORM_BUSY | STATUS_FIT_BUSY, "transform of the first capture:");
+    fit_middle = fit_busy_cycle(start, cycle + read_lead());
+    check(fit_middle >= 0, "no envelope set of the first capture is left to read FIT_BUSY in");
+    if (fit_middle >= 0)
+      reg_expect_at(fit_middle, ADDR_STATUS, STATUS_ALIGNED | STATUS_XFORM_BUSY | STATUS_FIT_BUSY,
+                    "transform of the first capture, fit of an envelope set:");
 
     // Overruns: captures every 16 turns while both RAMs are held. The first
-    // is due at the first turn after the write lands, and captures
-    // automatically stop halfway between the fourth and fifth overrun.
+    // is due at the first turn after the write lands, two to three qclk
+    // cycles after the chip took it, and captures automatically stop
+    // halfway between the fourth and fifth overrun.
     reg_write(ADDR_CAPTURE_INTERVAL, 16);
     reg_write(ADDR_CTRL, CTRL_FB_ON | CTRL_CAPTURE_AUTO);
-    land_first = cycle - (FRAME_NIBBLES - 12) * cycles_per_rclk;
-    land_last  = cycle;
+    land_first = last_taken_cycle();
+    land_last  = land_first + 16;
     due_first  = next_turn(land_first);
     check(next_turn(land_last) - due_first <= 2 * BUNCHES, "the capture write lands over more than two turns");
     stop_at = due_first + (4 * 16 + 8) * BUNCHES;
-    wait_cycle(stop_at - 14 * cycles_per_rclk);
+    wait_cycle(stop_at - access_lead());
     reg_write(ADDR_CTRL, CTRL_FB_ON);
     check(cycle < due_first + (5 * 16 - 2) * BUNCHES, "captures stopped too late for the overrun count");
     wait_turns(10);
@@ -2310,7 +2385,7 @@ module kcbf_tb;
     // REALIGN during a capture
     trigger_capture(start);
     wait_cycle(start + 2 * BUNCHES + 30);
-    fe_loose_until = cycle + FRAME_NIBBLES * cycles_per_rclk + 3 * BUNCHES;
+    fe_loose_until = cycle + longint'(rclk_cycles(FRAME_NIBBLES)) + 3 * BUNCHES;
     reg_write(ADDR_CTRL, CTRL_FB_ON | CTRL_REALIGN);
     reg_expect(ADDR_CTRL, CTRL_FB_ON, "REALIGN reads 0:");
     wait_cycle(fe_loose_until + 20);
@@ -2499,7 +2574,7 @@ module kcbf_tb;
     taken_time = edge_time(redge) + (15 + (chain_mode ? 1 : 0)) * rclk_period;
     taken      = cycle + longint'((taken_time - cycle_time) / bclk_period);
     b          = (bunch_of(taken) + 175) % BUNCHES;
-    b2         = (bunch_of(taken) + 130 + 60) % BUNCHES;
+    b2         = int'((bunch_of(taken) + longint'(rclk_cycles(POS_WAIT)) + 60) % BUNCHES);
     issued     = cycle;
     if (above) begin
       frames.push_back(frame_build(dut_hop(), CMD_WRITE, ADDR_OFFSET_TABLE + 12'd200, {18'h0, word}));
@@ -2655,7 +2730,7 @@ module kcbf_tb;
     xform_start  = start + CAPTURE_TURNS * BUNCHES;
     group_cycles = 2 * GROUP_HCLK;
     wait_cycle(xform_start + 40);
-    while (cycle < xform_start + 2 * transform_hclk(lanes) - group_cycles / 2) begin
+    while (cycle + 2 * access_cycles() < xform_start + 2 * transform_hclk(lanes)) begin
       int g = int'((cycle - xform_start) / group_cycles);
       int m = g * lanes;
       reg_read(ADDR_RESULT_RE + 12'(m), data);
@@ -2802,7 +2877,7 @@ module kcbf_tb;
     end else begin
       if (watchdog_us <= 0.0) begin
         watchdog_us = 50.0;
-        foreach (names[i]) watchdog_us += test_budget_us(names[i]);
+        foreach (names[i]) watchdog_us += test_budget_us(names[i]) * budget_scale();
       end
       // first reset, then the second that the tests start from
       rst_n = 1'b0;
