@@ -155,9 +155,11 @@ check-fill-timing-damaged: $(FILL_REPORTS)
 	@echo "the damaged report failed the check, as it must"
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off of the routed chip and the project's own checks. make
-# builds the layout from the committed files first. A failing check does
-# not stop the others, and any failure fails the target.
+# The whole sign-off of the routed chip and the project's own checks, then
+# the same for ECO 1 and ECO 2, the three releases' benches at both grades'
+# clocks with their damaged copies, and the 125 MHz grade's function
+# checks. make builds the layouts from the committed files first. A failing
+# check does not stop the others, and any failure fails the target.
 OWN_CHECKS = check-clock-tree check-latency check-signal-layers check-tm2-spacing \
              check-utilization check-fill-timing scan-flush xcheck
 OWN_CHECKS_DAMAGED = check-clock-tree-damaged check-latency-damaged check-signal-layers-damaged \
@@ -173,6 +175,8 @@ signoff:
 	$(MAKE) -k own-checks own-checks-damaged || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) ECO=eco2 eco-signoff || status=1; \
+	$(MAKE) bench-ratios bench-damaged || status=1; \
+	$(MAKE) grade-function || status=1; \
 	exit $$status
 
 # Renews runs/signoff.csv, whose figures the record check holds later runs to
