@@ -220,7 +220,13 @@ endif
 # The patched bench on damaged RTL, where every named run must fail. ECO 1:
 # the release 1.0 RTL, where 0x004 answers BAD_ADDR, and the patched RTL
 # with MINOR 2. ECO 2: the ECO 1 RTL, the patched RTL with the trip
-# condition inverted, and the patched RTL with MINOR 1.
+# condition inverted, the patched RTL with MINOR 1, and four damages of the
+# trip timing: a CTRL write that wins over the trip in its cycle, a CTRL
+# read that returns the cleared FB_ON in the trip cycle, a MARKER_ERR clear
+# one qclk cycle late, so that it wins over a new error, and a trip one
+# qclk cycle late. Where a damage has a MATCH text, a failure line of each
+# named run must contain it, so that the check written for it is the one
+# that fails.
 ECO_BENCH_DAMAGED_DIR = $(ECO_DIR)/bench_damaged
 ECO_BENCH_TB = $(ECO_SRC)/tb/kcbf_tb_pkg.sv $(ECO_SRC)/tb/kcbf_ring_peer.sv $(ECO_SRC)/tb/kcbf_tb.sv
 
@@ -234,7 +240,7 @@ ECO_DAMAGE_DESIGN_minor   = $(ECO_SRC)/design.json
 ECO_DAMAGE_EDIT_minor     = s/REVISION_MINOR  = 8'd1;/REVISION_MINOR  = 8'd2;/
 ECO_DAMAGE_RUNS_minor     = workload resets ring
 
-ECO_DAMAGES_eco2          = eco1 trip minor1
+ECO_DAMAGES_eco2          = eco1 trip minor1 write_wins read_next clear_late trip_late
 ECO_DAMAGE_SOURCE_eco1    = $(BUILD)/eco1/src/rtl
 ECO_DAMAGE_DESIGN_eco1    = $(BUILD)/eco1/src/design.json
 ECO_DAMAGE_EDIT_eco1      =
@@ -247,6 +253,29 @@ ECO_DAMAGE_SOURCE_minor1  = $(ECO_SRC)/rtl
 ECO_DAMAGE_DESIGN_minor1  = $(ECO_SRC)/design.json
 ECO_DAMAGE_EDIT_minor1    = s/REVISION_MINOR  = 8'd2;/REVISION_MINOR  = 8'd1;/
 ECO_DAMAGE_RUNS_minor1    = markers,trip workload resets ring
+ECO_DAMAGE_SOURCE_write_wins = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_write_wins = $(ECO_SRC)/design.json
+ECO_DAMAGE_EDIT_write_wins   = s/if (fb_trip_hit) begin/if (fb_trip_hit \&\& !ctrl_write) begin/
+ECO_DAMAGE_RUNS_write_wins   = markers,trip
+ECO_DAMAGE_MATCH_write_wins  = at the trip edge
+ECO_DAMAGE_SOURCE_read_next  = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_read_next  = $(ECO_SRC)/design.json
+ECO_DAMAGE_EDIT_read_next    = s/cfg_exc_on, cfg_fb_on};/cfg_exc_on, cfg_fb_on \&\& !fb_trip_hit};/
+ECO_DAMAGE_RUNS_read_next    = markers,trip
+ECO_DAMAGE_MATCH_read_next   = at the trip edge
+ECO_DAMAGE_SOURCE_clear_late = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_clear_late = $(ECO_SRC)/design.json
+ECO_DAMAGE_EDIT_clear_late   = /output/!s/marker_clear_toggle/clear_toggle_early/g; \
+  s/^  logic unused_wdata;/  logic unused_wdata;\n  logic clear_toggle_early;\n\n  always_ff @(posedge clk or negedge rst_n) marker_clear_toggle <= !rst_n ? 1'b0 : clear_toggle_early;/
+ECO_DAMAGE_RUNS_clear_late   = markers,trip
+ECO_DAMAGE_MATCH_clear_late  = clear against a new error
+ECO_DAMAGE_SOURCE_trip_late  = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_trip_late  = $(ECO_SRC)/design.json
+ECO_DAMAGE_EDIT_trip_late    = s/assign fb_trip_hit  = fb_trip_next \&\& stat_marker_err;/logic marker_err_late;\n  \
+  always_ff @(posedge clk or negedge rst_n) marker_err_late <= !rst_n ? 1'b0 : stat_marker_err;\n  \
+  assign fb_trip_hit  = fb_trip_next \&\& marker_err_late;/
+ECO_DAMAGE_RUNS_trip_late    = resets
+ECO_DAMAGE_MATCH_trip_late   = after a core reset
 
 .PHONY: eco-bench-damaged
 
@@ -273,8 +302,11 @@ eco-bench-damaged: $(ECO_DESIGN)
 	    if grep -qx "BENCH PASS" $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$$run.log && \
 	       ! grep -q "BENCH FAIL" $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$$run.log; then \
 	      echo "$(damage) $$run: passed the damaged RTL"; status=1; \
+	    elif ! grep 'FAIL' $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$$run.log | grep -q "$(ECO_DAMAGE_MATCH_$(damage))"; then \
+	      echo "$(damage) $$run: failed, but no failure line names '$(ECO_DAMAGE_MATCH_$(damage))'"; status=1; \
 	    else \
-	      echo "$(damage) $$run: failed, as it must: $$(grep -m1 'FAIL' $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$$run.log | cut -c1-160)"; \
+	      echo "$(damage) $$run: failed, as it must: $$(grep 'FAIL' $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$$run.log | \
+	        grep -m1 "$(ECO_DAMAGE_MATCH_$(damage))" | cut -c1-160)"; \
 	    fi; \
 	  done;) \
 	exit $$status
