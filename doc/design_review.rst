@@ -124,12 +124,12 @@ E1     The sign-off counts a cell only while one of     medium    The ECO 2 targ
        read as 2 cells added and 2 removed on a                   base-layer check), and the record gives the
        correct layout, and ECO 1's 592 added cells                sign-off's count beside it; the ECO 1 figure
        were 638 placed (46 without a connection).                 is explained in the ECO plans and README.
-E2     A ``CTRL`` read answered at the qclk edge that   low       Note 3 and a new outcome row say that read       the review's own case only; the
-       clears ``FB_ON`` returns ``FB_ON`` = 1, against            returns the old ``FB_ON``.                       testbench does not place it
-       "reads 0" in the interface document.
-E3     A ``MARKER_ERR`` clear answered at qclk edge Q0  low       The outcome row states the rule in bclk edges.   the review's own cases only; the
-       wipes an error set at Q0 and releases the                                                                   testbench does not place them
-       trip; "the new error wins" held only from
+E2     A ``CTRL`` read answered at the qclk edge that   low       Note 3 and a new outcome row say that read       ``markers,trip``: ``CTRL`` read
+       clears ``FB_ON`` returns ``FB_ON`` = 1, against            returns the old ``FB_ON``.                       and written at the trip edge
+       "reads 0" in the interface document.                                                                        and one edge later
+E3     A ``MARKER_ERR`` clear answered at qclk edge Q0  low       The outcome row states the rule in bclk edges.   ``markers,trip``: the clear
+       wipes an error set at Q0 and releases the                                                                   answered at Q0 with the error
+       trip; "the new error wins" held only from                                                                   at Q0 and at Q0 + 1
        Q0 + 1.
 E4     The turn start was not defined, and the          low       Datasheet 4.5 describes the configuration copy   ``markers,trip`` (the bound
        datasheet cited a configuration copy that 4.5              at edge -4 of the bunch-0 sample, and the        check rests on the copy edge)
