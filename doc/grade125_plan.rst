@@ -289,14 +289,40 @@ release 1.2 DEF that keeps ports, pins, pin order and outline.
 ----------------
 
 The grade's constraints are the release SDC files with
-``KCBF_GRADE=125``, which sets the periods, the setup uncertainty (3 % of
-each period) and the crossing bounds of one period of the faster clock
-(8 ns for rclk to bclk and for the asynchronous inputs, 32 ns for the ring
-handshake's fields in either direction). The ADC window (2.0 and 5.0 ns),
-the DAC window (-1.0 and 4.0 ns) and the ring budgets are those of the
-pins and do not change. No multicycle path is set. The new items are
-the ADC pins' shift budget of 3.1 and, before the tree, no hold judged at
-the DAC pins (3.2).
+``KCBF_GRADE=125``, which sets the periods and the setup uncertainty (3 %
+of each period) in one place. Every exception of the functional and shift
+modes is listed below with its value at both grades and its reason. No
+multicycle path is set in either mode. The one false path within a clock
+is the functional check at ``scan_out``, whose paths the shift mode times.
+
+=========================================  =======  =======  =============================================
+Exception                                  100 MHz  125 MHz  Reason
+=========================================  =======  =======  =============================================
+max delay, rclk to bclk                    10 ns    8 ns     ``CORE_RESET`` into the bclk reset
+                                                             synchronizer, one period of bclk
+max delay, rclk to qclk                    40 ns    32 ns    request fields, held by the handshake until
+                                                             two qclk registers see the toggle, one qclk
+                                                             period
+max delay, qclk to rclk                    40 ns    32 ns    answer fields, held until two rclk registers
+                                                             see the toggle, one qclk period (the faster)
+no hold, rclk to bclk and qclk, qclk to    \-       \-       the same crossings, where hold has no meaning
+rclk
+max delay from ``trig_*`` and ``rst_n``    10 ns    8 ns     into two-register synchronizers, one bclk
+(functional), from ``trig_*`` (shift)                        period; no hold, since the edge comes at any
+                                                             time
+max delay from ``rst_n`` (shift)           40 ns    40 ns    the bypass reset in test mode, held for whole
+                                                             shift cycles
+no setup to ``scan_out`` (functional)      \-       \-       nothing samples it outside shift
+case analysis, ``test_mode``,              \-       \-       the board ties them low in operation; shift
+``scan_en``, ``scan_in``                                     holds the first two high
+=========================================  =======  =======  =============================================
+
+The budgets at the pins are those of the interface document and do not
+change: ADC 2.0 and 5.0 ns after bclk, DAC 4.0 ns setup and 1.0 ns hold
+against ``dac_clk``, ring inputs 0 and 45 ns after rclk and outputs 0 and
+50 ns before ``rclk_out``, and in shift the tester's 0 and 10 ns. The new
+items of the grade's layout are the ADC pins' shift budget of 3.1 and,
+before the tree, no hold judged at the DAC pins (3.2).
 
 4. Transform schedule
 =====================
