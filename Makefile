@@ -467,10 +467,34 @@ grade-trial-slack: grade-finish
 # checks of the placed design: constraints, macros and supplies, floorplan
 # and scan, equivalence with the RTL and the early sign-off. The finish to
 # GDS, the project's own checks of the layout, the ECO layouts and every
-# whole sign-off are left to make signoff.
-ci: signoff-function
+# whole sign-off are left to make signoff. The three parts share no file,
+# so they run side by side, each into a log of its own that is printed
+# when all three have ended.
+CI_PARTS = ci-function ci-grade ci-layout
+
+.PHONY: $(CI_PARTS)
+
+ci:
+	mkdir -p $(BUILD)
+	status=0; \
+	for part in $(CI_PARTS); do \
+	  $(MAKE) $$part > $(BUILD)/$$part.log 2>&1 & \
+	done; \
+	for part in $(CI_PARTS); do \
+	  wait -n || status=1; \
+	done; \
+	for part in $(CI_PARTS); do \
+	  echo "================ $$part"; cat $(BUILD)/$$part.log; \
+	done; \
+	exit $$status
+
+ci-function: signoff-function
+
+ci-grade:
 	$(MAKE) eco-model-check
 	$(MAKE) grade-function
+
+ci-layout:
 	$(MAKE) synth
 	$(MAKE) signoff-early-synth
 	$(MAKE) place
