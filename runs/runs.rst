@@ -30,6 +30,7 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 13   eco1 (release 1.1)         003e506   ECO sign-off  +1.131     0         +0.078    5         0    1.673         57.4 %
 14   eco2 (release 1.2)         before    ECO sign-off  +1.131     0         +0.070    0         0    1.673         57.4 %
 15   grade125_placement         30bbe20   global route  +0.366     0         +0.099    3         n/a  1.675         57 %
+16   release_rebuild            1ccf476   sign-off      +1.131     0         +0.070    1         0    1.673         57.4 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -73,3 +74,8 @@ global routes' estimates. A trial route of the same database, judged by
 the sign-off command for slack alone, gave +0.396 ns of setup and +0.071 ns
 of functional hold, and missed hold in shift by 0.148 ns at the ADC inputs.
 
+Run 16 rebuilt the three releases from a clean checkout of commit 1ccf476
+with the new testbench and constraints (``runs/release_rebuild.rst``). Its
+DEFs are byte for byte those of runs 11, 13 and 14; WNS and hold are the
+worst over the three sign-offs, and overflow and area are run 11's, whose
+layout it rebuilt.
