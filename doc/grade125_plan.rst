@@ -59,11 +59,13 @@ bclk reset, recovery and removal         +3.107    +0.361    chain of ten repair
 
 The grade aims at +0.4 ns of setup (5 % of the period) on every group at
 sign-off, +1.0 ns on each side of the ADC window, and no hold below
-+0.05 ns. The plan was reviewed by working cases through it; the findings
-and their fixes are in the design review (section 6), and the plan below
-includes the fixes. Only the converter pins miss that aim. The plan nevertheless
++0.05 ns. Only the converter pins miss that aim. The plan nevertheless
 changes the filter read, which holds the longest path inside the core and
 depends most on placement.
+
+The plan was reviewed by working cases through it. The findings and
+their fixes are in the design review (section 6), and the plan below
+includes the fixes.
 
 3. Changes by path group
 ========================
