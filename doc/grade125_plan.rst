@@ -84,8 +84,9 @@ in 1.32 ns and a rising one in 0.11 ns at the slow corner, so the longest
 and the shortest delay of one input lie well over a nanosecond apart. In
 shift the tester's budget has no hold after the bclk edge, so the
 shortest delay must exceed the clock arrival at the sample registers
-(2.7 ns at the slow corner). With four delay cells the trial route kept +0.396 ns of setup
-and missed shift hold by 0.148 ns, which leaves 0.25 ns for both.
+(2.7 ns at the slow corner). With four delay cells the trial route kept
++0.396 ns of setup and missed shift hold by 0.148 ns, which leaves
+0.25 ns for both.
 
 The grade therefore makes two changes.
 
@@ -197,7 +198,8 @@ cases at the counter's changes are these.
   ALIGNED: the counter does not jump, so the words in flight are those of
   the bunches that follow.
 * Core reset or ``rst_n``: the counter returns to SEEK and the read
-  address to its reset value; the first aligned turn again has fill 0.
+  address to its reset value, and the first aligned turn again has fill
+  0.
 * The two ports of a history RAM never address one word in one cycle:
   at the edge where port A writes bunch b, port B reads bunch b + 5 (mod
   176), since the read address is loaded a cycle before the write.
@@ -265,8 +267,8 @@ file. The flow's scan swap takes it like every other flop (run 15 placed
 it as ``sg13g2_sdfrbpq_1``), and the chains are stitched by location. The
 chains then hold 4,213 flops, or 4,297 with the 84 registers of the
 filter read (3.3), cut into four chains within one flop of each other,
-and scan sets and observes ``FB_TRIP``. The datasheet's note on the untested flop (8.1)
-goes.
+and scan sets and observes ``FB_TRIP``. The datasheet's note on the
+untested flop (8.1) goes.
 
 3.8 Spare-cell groups
 ---------------------
@@ -334,9 +336,9 @@ The capture interval of 320 turns is 320 x 176 x 8 ns = 450.6 us. From
 the start of a capture, the capture itself takes eight turns (11.3 us),
 the transform's set-up 49 hclk cycles (0.8 us) and the transform 22,528
 hclk cycles (360.4 us at 16 ns), so a capture's transform ends 78 us
-before the next capture is due. The fit takes each set of two envelopes in 4 + 16 x 2 =
-36 qclk cycles, within the 88 qclk cycles between sets (datasheet, 6.3),
-1.15 us of 2.82 us at 32 ns.
+before the next capture is due. The fit takes each set of two envelopes
+in 4 + 16 x 2 = 36 qclk cycles, within the 88 qclk cycles between sets
+(datasheet, 6.3), 1.15 us of 2.82 us at 32 ns.
 
 5. Expected slack
 =================
@@ -358,9 +360,10 @@ bclk reset                               +4.5 or more    about +0.3
 =======================================  ==============  ==============
 
 Setup is then set by the filter products, the drive multiplier and the
-adder tree at +0.5 to +0.7 ns, and hold by the SRAMs' register inputs. The estimates rest on
-the trial route of the unchanged RTL and on global-route estimates of
-the ADC trial; the grade's layout will measure each.
+adder tree at +0.5 to +0.7 ns, and hold by the SRAMs' register inputs.
+The estimates rest on the trial route of the unchanged RTL and on
+global-route estimates of the ADC trial; the grade's layout will measure
+each.
 
 6. Verification
 ===============
