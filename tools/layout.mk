@@ -60,12 +60,12 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: $(LAYOUT_SDC)
 # The flow does not track its hooks and settings, and -o keeps it from
 # seeing a new netlist, so a stage result older than any of its inputs is
 # removed first and the stage runs again, with every stage after it.
-FLOORPLAN_INPUTS = $(LAYOUT_CONFIG) flow/pad_ring.tcl flow/tracks.tcl flow/routing_layers.tcl \
+FLOORPLAN_INPUTS = $(LAYOUT_CONFIG) flow/config.mk flow/pad_ring.tcl flow/tracks.tcl flow/routing_layers.tcl \
   flow/macro_rows.tcl flow/rows.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/adc_delay.tcl \
   flow/pdn.tcl
-PLACE_INPUTS = $(LAYOUT_CONFIG) flow/scan_stitch.tcl flow/lockup_place.tcl
-CTS_INPUTS   = $(LAYOUT_CONFIG) $(LAYOUT_SDC) flow/clock_trunk.tcl flow/clock_repair.tcl
-GRT_INPUTS   = $(LAYOUT_CONFIG) flow/route_capacity.tcl flow/route_antennas.tcl
+PLACE_INPUTS = $(LAYOUT_CONFIG) flow/scan_stitch.tcl flow/lockup_place.tcl $(LAYOUT_PLACE_HOOKS)
+CTS_INPUTS   = $(LAYOUT_CONFIG) $(LAYOUT_SDC) flow/clock_trunk.tcl flow/clock_repair.tcl $(LAYOUT_CTS_HOOKS)
+GRT_INPUTS   = $(LAYOUT_CONFIG) flow/route_capacity.tcl flow/route_antennas.tcl $(LAYOUT_ROUTE_HOOKS)
 ROUTE_INPUTS = $(LAYOUT_CONFIG)
 
 define drop-stale
@@ -110,7 +110,7 @@ cts: place
 # the saved tree, whose database then stands as the tree stage's result.
 SHIFT_SDC     ?= constraints/kcbf_shift.sdc
 SHIFT_HOLD_DB := $(LAYOUT_RESULTS)/4_2_shift_hold.odb
-CONFIG_VALUE   = $(shell sed -n 's/^export $(1) *= *//p' $(LAYOUT_CONFIG))
+CONFIG_VALUE   = $(shell sed -n 's/^export $(1) *= *//p' flow/config.mk $(LAYOUT_CONFIG) | tail -1)
 
 $(SHIFT_HOLD_DB): $(LAYOUT_RESULTS)/4_1_cts.odb flow/shift_hold.tcl $(SHIFT_SDC)
 	SHIFT_DB_IN=$< SHIFT_DB_OUT=$@ SHIFT_SDC=$(SHIFT_SDC) \
