@@ -68,6 +68,9 @@ set_input_delay -clock bclk -max 5.0 [get_ports {adc_data[*] adc_rev}]
 # ---------------------------------------------------------------- DAC
 set_output_delay -clock dac_clk -min -1.0 [get_ports {dac_data[*]}]
 set_output_delay -clock dac_clk -max  4.0 [get_ports {dac_data[*]}]
+if {!$dac_hold_in_flow} {
+  set_false_path -hold -to [get_ports {dac_data[*]}]
+}
 
 # ---------------------------------------------------------------- planned insertion
 # Until the tree is built the clocks are ideal. The planned insertion delay

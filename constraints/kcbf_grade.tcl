@@ -18,21 +18,36 @@ if {[info exists ::env(KCBF_GRADE)]} {
 # release values stay exactly as they were.
 switch -- $kcbf_grade {
   100 {
-    set bclk_period      10.0
-    set bclk_uncertainty 0.30
-    set hclk_uncertainty 0.60
-    set qclk_uncertainty 1.20
+    set bclk_period          10.0
+    set bclk_uncertainty     0.30
+    set hclk_uncertainty     0.60
+    set qclk_uncertainty     1.20
+    set adc_shift_min        0.0
+    set dac_hold_in_flow     1
   }
   125 {
-    set bclk_period      8.0
-    set bclk_uncertainty 0.24
-    set hclk_uncertainty 0.48
-    set qclk_uncertainty 0.96
+    set bclk_period          8.0
+    set bclk_uncertainty     0.24
+    set hclk_uncertainty     0.48
+    set qclk_uncertainty     0.96
+    set adc_shift_min        2.0
+    set dac_hold_in_flow     0
   }
   default {
     error "KCBF_GRADE $kcbf_grade is not a grade of the chip (100 or 125)"
   }
 }
+
+# ---------------------------------------------------------------- converter pins
+# At 8 ns the ADC pins' delay line can't give both the functional window
+# and hold against a tester that drives them at the bclk edge, so the
+# grade's test program drives them 2.0 ns after bclk, as the ADC does.
+#
+# The DAC window's split comes from the dac_clk line. Hold repair in the
+# flow would put unequal delay into the DAC data: before the tree against
+# the planned 9.7 ns, after it with both corners loaded, where dac_clk gets
+# the slow corner's latency at the fast one. The grade's flow constraints
+# leave DAC hold to the sign-off's modes, which time one corner at a time.
 
 set rclk_period       100.0
 set rclk_uncertainty  3.00

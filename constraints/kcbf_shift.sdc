@@ -37,7 +37,8 @@ set_load 10.0 [all_outputs]
 
 # ---------------------------------------------------------------- tester
 # The tester drives every signal input and strobes every output on bclk
-set_input_delay  -clock bclk -min  0.0 [get_ports {scan_in[*] adc_data[*] adc_rev ring_din[*] ring_fin}]
+set_input_delay  -clock bclk -min  0.0 [get_ports {scan_in[*] ring_din[*] ring_fin}]
+set_input_delay  -clock bclk -min $adc_shift_min [get_ports {adc_data[*] adc_rev}]
 set_input_delay  -clock bclk -max 10.0 [get_ports {scan_in[*] adc_data[*] adc_rev ring_din[*] ring_fin}]
 set_output_delay -clock bclk -min  0.0 [get_ports {scan_out[*] dac_data[*] ring_dout[*] ring_fout}]
 set_output_delay -clock bclk -max 10.0 [get_ports {scan_out[*] dac_data[*] ring_dout[*] ring_fout}]

@@ -9,7 +9,6 @@ import sys
 
 ENGINE_CLOCKS = ("bclk", "hclk", "qclk")
 DOMAINS       = ("bclk", "hclk", "qclk", "rclk")
-FALL_OFFSET   = 5.0
 CORNERS       = ("slow", "typ", "fast")
 
 
@@ -39,17 +38,17 @@ def read_report(path):
     return corner, sinks, ports
 
 
-def latency(arrival):
-    # Registers on the falling edge of bclk see it 5 ns after the rising one
-    return arrival - FALL_OFFSET if arrival >= FALL_OFFSET else arrival
+def latency(arrival, fall_offset):
+    # Registers on the falling edge of bclk see it half a period after the rising one
+    return arrival - fall_offset if arrival >= fall_offset else arrival
 
 
-def by_domain(sinks):
+def by_domain(sinks, fall_offset):
     domains = {name: {} for name in DOMAINS}
     for pin, (clocks, cell, late, early) in sinks.items():
         for name in DOMAINS:
             if name in clocks:
-                domains[name][pin] = latency(late)
+                domains[name][pin] = latency(late, fall_offset)
                 break
     return domains
 
@@ -61,7 +60,9 @@ def main():
     parser.add_argument("--skew", type=float, default=0.6)
     parser.add_argument("--crossing-skew", type=float, default=0.8)
     parser.add_argument("--figures", help="file for the measured figures")
+    parser.add_argument("--period", type=float, default=10.0, help="bclk period in ns")
     args = parser.parse_args()
+    fall_offset = args.period / 2
 
     failures = []
     figures = []
@@ -70,7 +71,7 @@ def main():
         if corner != expected:
             failures.append(f"{path}: corner {corner}, expected {expected}")
             continue
-        domains = by_domain(sinks)
+        domains = by_domain(sinks, fall_offset)
 
         # insertion delay, slow corner
         if corner == "slow":
@@ -85,7 +86,7 @@ def main():
             if "dac_clk" not in ports:
                 failures.append(f"{path}: no dac_clk arrival")
             else:
-                figures.append(f"dac_clk_delay_ns\t{ports['dac_clk'][0] - FALL_OFFSET:.3f}\tdac_clk")
+                figures.append(f"dac_clk_delay_ns\t{ports['dac_clk'][0] - fall_offset:.3f}\tdac_clk")
 
         # skew within each domain
         for name in DOMAINS:

@@ -48,6 +48,11 @@ def read_config(path):
     settings = {}
     text = open(path).read().replace("\\\n", " ")
     for line in text.splitlines():
+        # A grade's settings include the release settings from their folder
+        include = re.match(r"\s*include\s+.*?([\w.]+\.mk)\s*$", line)
+        if include:
+            settings.update(read_config(os.path.join(os.path.dirname(path), include.group(1))))
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?+]?=\s*(.*)$", line)
         if match:
             settings[match.group(1)] = " ".join(match.group(2).split())

@@ -205,6 +205,9 @@ def pad_orders(path):
     if not os.path.isfile(path):
         raise CheckError("no layout settings %s" % path)
     text = open(path).read().replace("\\\n", " ")
+    # A grade's settings include the release settings from their folder
+    for include in re.findall(r"^\s*include\s+.*?([\w.]+\.mk)\s*$", text, re.M):
+        text = open(os.path.join(os.path.dirname(path), include)).read().replace("\\\n", " ") + "\n" + text
     orders = {}
     for side in SIDES:
         match = re.search(r"^\s*(?:export\s+)?PAD_ORDER_%s\s*[:?]?=\s*(.*)$" % side.upper(), text, re.M)

@@ -372,6 +372,9 @@ def main():
             errors.append("%d scan flops on no chain, first %s" % (len(left), display(left[0])))
         if not scan_flops:
             errors.append("no scan flops in the netlist")
+        lengths = [len(chain[0]) for chain in chains]
+        if lengths and max(lengths) - min(lengths) > 1:
+            errors.append("chains of %d to %d flops, more than one flop apart" % (min(lengths), max(lengths)))
 
     for error in errors:
         print("scan chains: %s" % error)
