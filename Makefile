@@ -49,8 +49,10 @@ SIGNOFF_DIR   = $(BUILD)/signoff/layout
 
 .PHONY: check-clock-tree check-clock-tree-damaged check-latency check-latency-damaged
 
+BCLK_PERIOD ?= 10.0
+
 check-clock-tree: $(CLOCK_REPORTS)
-	$(PYTHON) scripts/check_clock_tree.py $(CLOCK_REPORTS) --figures $(CLOCK_FIGURES)
+	$(PYTHON) scripts/check_clock_tree.py $(CLOCK_REPORTS) --period $(BCLK_PERIOD) --figures $(CLOCK_FIGURES)
 
 # One bclk sink 0.7 ns late breaks the skew limit at every corner.
 check-clock-tree-damaged: $(CLOCK_REPORTS)
@@ -59,7 +61,7 @@ check-clock-tree-damaged: $(CLOCK_REPORTS)
 	  awk -F'\t' -v OFS='\t' '$$1 == "sink" && $$3 == "bclk" && !done {$$5 += 0.7; done = 1} {print}' \
 	    $(CLOCK_CHECK_DIR)/$$corner.tsv > $(BUILD)/clock_check_damaged/$$corner.tsv; \
 	done
-	if $(PYTHON) scripts/check_clock_tree.py $(BUILD)/clock_check_damaged/{slow,typ,fast}.tsv; then \
+	if $(PYTHON) scripts/check_clock_tree.py $(BUILD)/clock_check_damaged/{slow,typ,fast}.tsv --period $(BCLK_PERIOD); then \
 	  echo "the damaged clock report passed the check"; exit 1; \
 	else \
 	  echo "the damaged clock report failed the check, as it must"; \
@@ -70,14 +72,14 @@ check-clock-tree-damaged: $(CLOCK_REPORTS)
 LATENCY_REPORT ?= $(SIGNOFF_DIR)/report.json
 
 check-latency: check-clock-tree
-	$(PYTHON) scripts/check_latency.py --report $(LATENCY_REPORT) --clock-figures $(CLOCK_FIGURES)
+	$(PYTHON) scripts/check_latency.py --report $(LATENCY_REPORT) --clock-figures $(CLOCK_FIGURES) --period $(BCLK_PERIOD)
 
 # A dac_clk delay of 40 ns puts the DAC sample four cycles later, over the limit.
 check-latency-damaged: check-clock-tree
 	mkdir -p $(BUILD)/clock_check_damaged
 	sed -E 's/^dac_clk_delay_ns\t[^\t]*/dac_clk_delay_ns\t40.0/' $(CLOCK_FIGURES) \
 	  > $(BUILD)/clock_check_damaged/figures.tsv
-	if $(PYTHON) scripts/check_latency.py --report $(LATENCY_REPORT) \
+	if $(PYTHON) scripts/check_latency.py --report $(LATENCY_REPORT) --period $(BCLK_PERIOD) \
 	     --clock-figures $(BUILD)/clock_check_damaged/figures.tsv > $(BUILD)/clock_check_damaged/latency.log; then \
 	  cat $(BUILD)/clock_check_damaged/latency.log; echo "the damaged clock figures passed the check"; exit 1; \
 	fi
@@ -255,6 +257,7 @@ endif
 # Each ECO's patch applies on top of the ones before it.
 ECO_PATCHES_eco1 = eco/eco1.patch
 ECO_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
+ECO_PATCHES_kcbf125 = eco/eco1.patch eco/eco2.patch grade/kcbf125.patch
 ECO_PATCHES      = $(ECO_PATCHES_$(ECO))
 
 $(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)
@@ -404,25 +407,34 @@ pads-damaged: $(PADS_TIMING)
 	@echo "the damaged layout and timing table failed the pad list, as they must"
 
 # ---------------------------------------------------------------- 125 MHz grade
-# The grade is release 1.2 with bclk at 8 ns. Its sources are the ECO 2
-# copy of the release sources, its design file differs from release 1.2's
-# only in the bclk period, and KCBF_GRADE gives the constraints its clocks.
+# The grade is release 1.2 with bclk at 8 ns. Its sources are a copy of the
+# release sources with the two ECO patches and the grade's own patch
+# applied, as the ECOs apply theirs, so that the releases' sources and
+# netlists stay exactly as they were. Its design file differs from that
+# copy's only in the bclk period, and KCBF_GRADE gives the constraints
+# their clocks.
 GRADE_DIR      ?= $(BUILD)/kcbf125
-GRADE_SOURCE    = $(GRADE_DIR)/release12
+GRADE_SOURCE    = $(GRADE_DIR)/source
 GRADE_DESIGN    = $(GRADE_DIR)/design.json
 GRADE_RTL       = $(GRADE_SOURCE)/src/rtl/kcbf_pkg.sv \
                   $$(ls $(GRADE_SOURCE)/src/rtl/*.sv | grep -v '/kcbf_pkg\.sv$$' | sort | tr '\n' ' ')
 GRADE_LAYOUT   ?= $(GRADE_DIR)/layout
-GRADE_VARS      = KCBF_GRADE=125 SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_LAYOUT) \
-                  LAYOUT_NETLIST=$(GRADE_DIR)/synth/kcbf_chip.v
 
-.PHONY: grade-design grade-function grade-synth grade-place grade-cts grade-timing grade-cts-timing \
-        grade-grt-timing grade-finish grade-trial-slack
+# The layout repeats exactly only at one thread count.
+GRADE_CORES    ?= 6
+GRADE_VARS      = KCBF_GRADE=125 NUM_CORES=$(GRADE_CORES) SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_LAYOUT) \
+                  LAYOUT_NETLIST=$(GRADE_DIR)/synth/kcbf_chip.v LAYOUT_CONFIG=flow/kcbf125.mk \
+                  LAYOUT_PLACE_HOOKS="flow/grade_place.tcl flow/port_registers.tcl flow/reset_tree.tcl" \
+                  LAYOUT_CTS_HOOKS="flow/grade_cts.tcl flow/adc_line_size.tcl flow/dac_line.tcl" \
+                  LAYOUT_ROUTE_HOOKS="flow/grade_route.tcl flow/spare_groups.tcl"
+
+.PHONY: grade-design grade-function grade-function-full grade-synth grade-place grade-cts grade-grt \
+        grade-timing grade-cts-timing grade-grt-timing grade-finish grade-seed
 
 grade-design: $(GRADE_DESIGN)
 
-$(GRADE_DESIGN): $(ECO_PATCHES_eco2) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)
-	$(MAKE) ECO=eco2 ECO_DIR=$(GRADE_SOURCE) eco-source
+$(GRADE_DESIGN): $(ECO_PATCHES_kcbf125) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)
+	$(MAKE) ECO=kcbf125 ECO_DIR=$(GRADE_SOURCE) eco-source
 	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  clocks = [clock for clock in design["clocks"] if clock["port"] == "bclk"]; \
 	  len(clocks) == 1 or sys.exit("no single bclk in " + sys.argv[1]); \
@@ -432,7 +444,19 @@ $(GRADE_DESIGN): $(ECO_PATCHES_eco2) design.json $(wildcard rtl/*.sv tb/*.sv tb/
 grade-function: $(GRADE_DESIGN)
 	$(SIGNOFF) run signoff/kcbf125.toml --only lock,design,bench --out $(BUILD)/signoff/kcbf125_function
 
-# The release 1.2 RTL on the release floorplan, placed at 8 ns
+# Lock, design, bench, mutants and coverage of the grade's RTL
+grade-function-full: $(GRADE_DESIGN)
+	$(SIGNOFF) run signoff/kcbf125.toml --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/kcbf125_function
+
+# ---------------------------------------------------------------- grade layout
+# The grade's RTL on the release floorplan and pads, with the grade's steps:
+# the ADC line of three cells, the bclk reset tree after global placement
+# and the spare groups after the tree.
+GRADE_RESULTS     = $(GRADE_LAYOUT)/results/ihp-sg13g2/kcbf/base
+GRADE_SIGNOFF_DIR = $(BUILD)/signoff/kcbf125
+GRADE_SEED_LAYOUT = $(GRADE_DIR)/seed2/layout
+
 grade-synth: $(GRADE_DESIGN)
 	KCBF_GRADE=125 $(MAKE) synth $(GRADE_VARS) SYNTH_RTL="$(GRADE_RTL)"
 
@@ -442,34 +466,119 @@ grade-place: grade-synth
 grade-cts: grade-place
 	KCBF_GRADE=125 $(MAKE) cts $(GRADE_VARS)
 
-# Paths at each corner and mode, after placement and after the tree
+grade-grt: grade-cts
+	KCBF_GRADE=125 $(MAKE) global-route $(GRADE_VARS)
+
+# Paths at each corner and mode, after placement, the tree and global routing
 grade-timing: grade-place
 	KCBF_GRADE=125 $(MAKE) path-reports $(GRADE_VARS)
 
 grade-cts-timing: grade-cts
 	KCBF_GRADE=125 $(MAKE) path-reports $(GRADE_VARS) PATH_STAGE=4_cts PATH_TREE=1
 
-grade-grt-timing: grade-cts
-	KCBF_GRADE=125 $(MAKE) global-route $(GRADE_VARS)
+grade-grt-timing: grade-grt
 	KCBF_GRADE=125 $(MAKE) path-reports $(GRADE_VARS) PATH_STAGE=5_1_grt PATH_TREE=1 PATH_WIRES=global_routing
 
-# A trial route of the release RTL at 8 ns, judged by the sign-off for
-# slack and clocks alone
-grade-finish: grade-cts
-	KCBF_GRADE=125 $(MAKE) finish $(GRADE_VARS)
+grade-finish: grade-grt
+	KCBF_GRADE=125 $(MAKE) finish routed-picture $(GRADE_VARS)
 
-grade-trial-slack: grade-finish
-	$(SIGNOFF) run signoff/kcbf125.toml --only slack,clocks --out $(BUILD)/signoff/kcbf125_trial
+# The same netlist placed with another seed, through global routing, for
+# the spread of the DAC window between placements
+grade-seed:
+	$(MAKE) grade-grt-timing GRADE_LAYOUT=$(GRADE_SEED_LAYOUT) GLOBAL_PLACEMENT_ARGS="-random_seed 2"
+
+# ---------------------------------------------------------------- grade checks
+GRADE_BENCH_RTL   = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(GRADE_DESIGN)'))['files']))")
+GRADE_CHECK_VARS  = KCBF_GRADE=125 BCLK_PERIOD=8.0 LAYOUT_DIR=$(GRADE_LAYOUT) LAYOUT_DEFS=$(GRADE_LAYOUT)/def \
+                    LAYOUT_CONFIG=flow/kcbf125.mk SIGNOFF_DIR=$(GRADE_SIGNOFF_DIR) \
+                    CLOCK_CHECK_DIR=$(GRADE_DIR)/clock_check FILL_CHECK_DIR=$(GRADE_DIR)/fill_timing \
+                    TM2_CHECK_DIR=$(GRADE_DIR)/tm2_check TM2_DAMAGED_DIR=$(GRADE_DIR)/tm2_check_damaged \
+                    UTIL_CHECK_DIR=$(GRADE_DIR)/util_check SCAN_NETLIST=$(GRADE_RESULTS)/6_final.v \
+                    SCAN_FLUSH_DIR=$(GRADE_DIR)/scan_flush SCAN_DAMAGED_DIR=$(GRADE_DIR)/scan_flush_damaged \
+                    XCHECK_DIR=$(GRADE_DIR)/xcheck XCHECK_BAD_DIR=$(GRADE_DIR)/xcheck_damaged \
+                    XCHECK_RTL_DIR=$(GRADE_SOURCE)/src/rtl PADS_DIR=$(GRADE_DIR)/pads \
+                    BENCH_RTL="$(GRADE_BENCH_RTL)" \
+                    BENCH_MODELS="$(GRADE_SOURCE)/src/tb/models/kit_cells.sv $(filter-out tb/models/kit_cells.sv,$(BENCH_MODELS))"
+GRADE_PADS_TIMING = $(foreach corner,slow typ fast,$(GRADE_DIR)/pads/func_$(corner).tsv)
+GRADE_SEED_PATHS  = $(foreach corner,slow typ fast,$(GRADE_SEED_LAYOUT)/paths_5_1_grt_func_$(corner).txt)
+GRADE_BASE_PATHS  = $(foreach corner,slow typ fast,$(GRADE_LAYOUT)/paths_5_1_grt_func_$(corner).txt)
+
+.PHONY: grade-signoff grade-checks grade-converter-pins grade-converter-pins-damaged grade-spares \
+        grade-spares-damaged grade-equivalence
+
+grade-signoff: grade-design
+	$(MAKE) grade-finish
+	status=0; \
+	$(SIGNOFF) run signoff/kcbf125.toml --out $(GRADE_SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k grade-checks || status=1; \
+	exit $$status
+
+grade-checks: grade-design
+	$(MAKE) -k $(GRADE_CHECK_VARS) own-checks own-checks-damaged
+	$(MAKE) -k grade-converter-pins grade-converter-pins-damaged grade-spares grade-spares-damaged \
+	  grade-reset-tree-damaged
+
+# ADC window of at least 1.0 ns each side at every corner on the sign-off's
+# extraction, and the DAC window within 0.1 ns between two placement seeds
+grade-converter-pins:
+	KCBF_GRADE=125 $(MAKE) $(GRADE_CHECK_VARS) $(GRADE_PADS_TIMING)
+	$(MAKE) grade-seed
+	$(PYTHON) scripts/check_converter_pins.py --adc $(GRADE_PADS_TIMING) \
+	  --dac-first $(GRADE_BASE_PATHS) --dac-second $(GRADE_SEED_PATHS)
+
+# An ADC hold of 0.9 ns at the typical corner must fail.
+grade-converter-pins-damaged:
+	mkdir -p $(GRADE_DIR)/converter_damaged
+	awk -F'\t' -v OFS='\t' '$$1 == "ADC" && $$4 == "hold" { $$5 = "0.900" } { print }' \
+	  $(GRADE_DIR)/pads/func_typ.tsv > $(GRADE_DIR)/converter_damaged/func_typ.tsv
+	status=0; $(PYTHON) scripts/check_converter_pins.py --adc $(GRADE_DIR)/pads/func_slow.tsv \
+	  $(GRADE_DIR)/converter_damaged/func_typ.tsv $(GRADE_DIR)/pads/func_fast.tsv || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the damaged table did not fail the check (exit $$status)"; exit 1; fi
+	@echo "the damaged table failed the check, as it must"
+
+grade-spares:
+	$(PYTHON) scripts/check_spares.py $(GRADE_LAYOUT)/final.def
+
+# A layout without one group must fail.
+grade-spares-damaged:
+	mkdir -p $(GRADE_DIR)/spares_damaged
+	awk '$$1 == "-" && $$2 ~ /^spare_g08_/ { skip = 1 } skip { if ($$0 ~ /;[[:space:]]*$$/) skip = 0; next } { print }' \
+	  $(GRADE_LAYOUT)/final.def > $(GRADE_DIR)/spares_damaged/final.def
+	status=0; $(PYTHON) scripts/check_spares.py $(GRADE_DIR)/spares_damaged/final.def || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the damaged layout did not fail the check (exit $$status)"; exit 1; fi
+	@echo "the damaged layout failed the check, as it must"
+
+# The reset tree built again on the saved placement with one sink left off
+# must fail its count against the recovery checks.
+.PHONY: grade-reset-tree-damaged
+
+grade-reset-tree-damaged:
+	mkdir -p $(GRADE_DIR)/reset_tree_damaged
+	status=0; RESET_TREE_DAMAGE=1 HOOK_DB=$(GRADE_RESULTS)/3_3_place_gp.odb HOOK_SDC=$(GRADE_RESULTS)/2_floorplan.sdc \
+	  HOOK_SCRIPT=flow/reset_tree.tcl KCBF_GRADE=125 $(LAYOUT_LAYPNR) flow/hook_session.tcl \
+	  > $(GRADE_DIR)/reset_tree_damaged/run.log 2>&1 || status=$$?; \
+	grep "^reset tree" $(GRADE_DIR)/reset_tree_damaged/run.log | cut -c1-200; \
+	if [ $$status -eq 0 ] || ! grep -q "recovery checks from the synchronizer" $(GRADE_DIR)/reset_tree_damaged/run.log; then \
+	  echo "the damaged tree did not fail its count (exit $$status)"; exit 1; fi
+	@echo "the damaged tree failed its count, as it must"
+
+# The grade's netlists against its RTL
+grade-equivalence: grade-design
+	$(MAKE) eqcheck NETLIST=$(GRADE_NETLIST) EQCHECK_DIR=$(GRADE_DIR)/eqcheck \
+	  EQCHECK_HINTS=$(GRADE_DIR)/synth/stages EQCHECK_RTL="$(GRADE_RTL)"
+
+GRADE_NETLIST ?= $(GRADE_LAYOUT)/kcbf_placed.v
 
 # ---------------------------------------------------------------- CI
-# The function checks of release 1.0 at 10 ns and of release 1.2 at the
-# 125 MHz grade's 8 ns, synthesis and the flow through placement, then the
-# checks of the placed design: constraints, macros and supplies, floorplan
-# and scan, equivalence with the RTL and the early sign-off. The finish to
-# GDS, the project's own checks of the layout, the ECO layouts and every
-# whole sign-off are left to make signoff. The three parts share no file,
-# so they run side by side, each into a log of its own that is printed
-# when all three have ended.
+# CI holds the level under work, the 125 MHz grade: its lock, design,
+# bench at 8 ns, mutants and coverage, its synthesis and flow through
+# placement with the checks of the placed design (constraints, macros and
+# supplies, floorplan and scan), the equivalence of the placed netlist with
+# its RTL and its early sign-off. Beside it run the lock, design and bench
+# of release 1.0 and the ECO 2 reference model. The releases' layouts,
+# mutants and coverage and every whole sign-off are left to make signoff.
+# The three parts share no file, so they run side by side, each into a log
+# of its own that is printed when all three have ended.
 CI_PARTS = ci-function ci-grade ci-layout
 
 .PHONY: $(CI_PARTS)
@@ -488,22 +597,22 @@ ci:
 	done; \
 	exit $$status
 
-ci-function: signoff-function
-
-ci-grade:
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
 	$(MAKE) eco-model-check
-	$(MAKE) grade-function
+
+ci-grade: grade-function-full
+
+GRADE_LAYOUT_VARS = KCBF_GRADE=125 $(GRADE_VARS)
 
 ci-layout:
-	$(MAKE) synth
-	$(MAKE) signoff-early-synth
-	$(MAKE) place
-	$(MAKE) check-flow
-	$(MAKE) check-placement
-	$(MAKE) check-placement-damaged
-	$(MAKE) placed-netlist
-	$(MAKE) equivalence NETLIST=$(PLACED_NETLIST)
-	$(MAKE) signoff-early
+	$(MAKE) grade-place
+	$(MAKE) $(GRADE_LAYOUT_VARS) check-flow
+	$(MAKE) $(GRADE_LAYOUT_VARS) check-placement
+	$(MAKE) $(GRADE_LAYOUT_VARS) check-placement-damaged
+	$(MAKE) $(GRADE_LAYOUT_VARS) placed-netlist
+	$(MAKE) grade-equivalence
+	$(SIGNOFF) run signoff/kcbf125.toml --early $(GRADE_LAYOUT)/kcbf_placed.def --out $(BUILD)/signoff/kcbf125_early
 
 clean:
 	rm -rf $(BUILD)/*

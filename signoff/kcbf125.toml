@@ -7,8 +7,7 @@ name     = "kcbf125"
 design   = "build/kcbf125/design.json"
 patience = 3
 
-# The grade's netlist and layout come with its own layout run. Until then
-# the function checks run alone (lock, design and bench).
+# The grade's own synthesis and layout, on release 1.2's pads and outline
 [files]
 synth = "build/kcbf125/synth/kcbf_chip.v"
 def   = "build/kcbf125/layout/final.def"
@@ -65,7 +64,21 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# ---------------------------------------------------------------- frozen
+[frozen]
+start  = "build/eco2/layout/final.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "a board built for release 1.2 takes the grade: its pads, their order, the bond pads and pins and the outline are release 1.2's"
+
 # ---------------------------------------------------------------- ports
+# In shift the tester drives the ADC pins 2.0 to 10.0 ns after bclk, as the
+# ADC does in operation. At 8 ns the pins' delay line can't give the
+# functional window and also hold against a change at the bclk edge.
+[[timing.port]]
+name     = "adc_*"
+modes    = ["shift"]
+input_ns = [2.0, 10.0]
+
 # Scan shift budgets, set by the project: 10 ns each way at 25 MHz
 [[timing.port]]
 name      = "*"
