@@ -197,3 +197,52 @@ bench-damaged:
 	      "$$(grep '^FAIL' $$log | grep -m1 "$(BENCH_DAMAGE_MATCH_$(damage))" | cut -c1-150)"; \
 	  fi;))) \
 	exit $$status
+
+# ---------------------------------------------------------------- four-state bench
+# The bench's runs in Poppy's four-state simulator, whose concurrent
+# assertions include the history RAMs' port check, on the sources of
+# design file GRADE_BENCH_DESIGN at 8 ns. A run passes with BENCH PASS, no
+# BENCH FAIL and no failed assertion. The damaged copy reads the history
+# one bunch ahead only, so that port B addresses port A's word, and must
+# fail the port check.
+FOUR_STATE_DIR    ?= $(BUILD)/four_state
+FOUR_STATE_RUNS   ?= markers workload image
+FOUR_STATE_DESIGN ?= $(BUILD)/kcbf125/design.json
+
+define four-state-run
+	rtl="$$($(PYTHON) -c "import json, sys; print(' '.join(sys.argv[2] + '/' + name.split('/')[-1] if sys.argv[2] else name \
+	  for name in json.load(open(sys.argv[1]))['files']))" $(FOUR_STATE_DESIGN) '$(3)')"; \
+	bench="$$($(PYTHON) -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" $(FOUR_STATE_DESIGN))"; \
+	models="$$(dirname $$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['bench']['files'][0])" \
+	  $(FOUR_STATE_DESIGN)))/models/kit_cells.sv"; \
+	$(POPPY) sim --top kcbf_tb --timescale 1ns/1ps -I $$(dirname $${rtl%% *}) $$models \
+	  $(filter-out tb/models/kit_cells.sv,$(BENCH_MODELS)) $$rtl $$bench +test=$(1) +period_ns=8.0 > $(2) 2>&1
+endef
+
+.PHONY: four-state-bench four-state-bench-damaged
+
+four-state-bench: $(FOUR_STATE_DESIGN)
+	mkdir -p $(FOUR_STATE_DIR)
+	@status=0; \
+	for run in $(FOUR_STATE_RUNS); do \
+	  log=$(FOUR_STATE_DIR)/$$run.log; \
+	  $(call four-state-run,$$run,$$log,) || true; \
+	  failed=$$(grep -c 'assertion failed' $$log); \
+	  if grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && [ $$failed -eq 0 ]; then \
+	    echo "$$run: pass, no failed assertion"; \
+	  else echo "$$run: FAIL, $$failed failed assertions, $$(grep -m1 '^BENCH' $$log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+four-state-bench-damaged: $(FOUR_STATE_DESIGN)
+	rm -rf $(FOUR_STATE_DIR)/damaged
+	mkdir -p $(FOUR_STATE_DIR)/damaged/rtl
+	cp $$(dirname $$($(PYTHON) -c "import json, sys; print(json.load(open(sys.argv[1]))['files'][0])" \
+	  $(FOUR_STATE_DESIGN)))/*.sv $(FOUR_STATE_DIR)/damaged/rtl/
+	sed -i "s/READ_LEAD  = 8'd[0-9]*;/READ_LEAD  = 8'd1;/" $(FOUR_STATE_DIR)/damaged/rtl/kcbf_fir.sv
+	grep -q "READ_LEAD  = 8'd1;" $(FOUR_STATE_DIR)/damaged/rtl/kcbf_fir.sv
+	@$(call four-state-run,markers,$(FOUR_STATE_DIR)/damaged/markers.log,$(FOUR_STATE_DIR)/damaged/rtl) || true; \
+	failed=$$(grep -c 'a_b_same_word' $(FOUR_STATE_DIR)/damaged/markers.log); \
+	if [ $$failed -eq 0 ]; then echo "the damaged RTL did not fail the port check"; exit 1; fi; \
+	echo "the damaged RTL failed the port check, as it must: $$failed failed assertions, first:"; \
+	grep -m1 -B1 'a_b_same_word' $(FOUR_STATE_DIR)/damaged/markers.log
