@@ -158,10 +158,11 @@ check-fill-timing-damaged: $(FILL_REPORTS)
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off of the routed chip and the project's own checks, then
-# the same for ECO 1 and ECO 2, the three releases' benches at both grades'
-# clocks with their damaged copies, and the 125 MHz grade's function
-# checks. make builds the layouts from the committed files first. A failing
-# check does not stop the others, and any failure fails the target.
+# the same for ECO 1 and ECO 2 (release 1.2) and for the 125 MHz grade,
+# whose frozen check compares it with release 1.2, and last the three
+# releases' benches at both grades' clocks with their damaged copies. make
+# builds the layouts from the committed files first. A failing check does
+# not stop the others, and any failure fails the target.
 OWN_CHECKS = check-clock-tree check-latency check-signal-layers check-tm2-spacing \
              check-utilization check-fill-timing scan-flush xcheck
 OWN_CHECKS_DAMAGED = check-clock-tree-damaged check-latency-damaged check-signal-layers-damaged \
@@ -177,8 +178,8 @@ signoff:
 	$(MAKE) -k own-checks own-checks-damaged || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) ECO=eco2 eco-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) bench-ratios bench-damaged || status=1; \
-	$(MAKE) grade-function || status=1; \
 	exit $$status
 
 # Renews runs/signoff.csv, whose figures the record check holds later runs to
@@ -516,7 +517,7 @@ grade-signoff: grade-design
 grade-checks: grade-design
 	$(MAKE) -k $(GRADE_CHECK_VARS) own-checks own-checks-damaged
 	$(MAKE) -k grade-converter-pins grade-converter-pins-damaged grade-spares grade-spares-damaged \
-	  grade-reset-tree-damaged
+	  grade-reset-tree-damaged four-state-bench four-state-bench-damaged
 
 # ADC window of at least 1.0 ns each side at every corner on the sign-off's
 # extraction, and the DAC window within 0.1 ns between two placement seeds
@@ -548,6 +549,16 @@ grade-spares-damaged:
 	if [ $$status -ne 1 ]; then echo "the damaged layout did not fail the check (exit $$status)"; exit 1; fi
 	@echo "the damaged layout failed the check, as it must"
 
+# ---------------------------------------------------------------- grade views
+# The hand-off views of the grade, each read back, with the damaged copies
+# that must fail their read-back
+.PHONY: grade-views
+
+grade-views: grade-design
+	$(MAKE) grade-finish
+	KCBF_GRADE=125 $(MAKE) $(GRADE_CHECK_VARS) VIEWS_DIR=$(GRADE_DIR)/views \
+	  VIEWS_DAMAGED_DIR=$(GRADE_DIR)/views_damaged views-read views-damaged
+
 # The reset tree built again on the saved placement with one sink left off
 # must fail its count against the recovery checks.
 .PHONY: grade-reset-tree-damaged
@@ -578,13 +589,15 @@ GRADE_NETLIST ?= $(GRADE_LAYOUT)/kcbf_placed.v
 # of release 1.0 and the ECO 2 reference model. The releases' layouts,
 # mutants and coverage and every whole sign-off are left to make signoff.
 # The three parts share no file, so they run side by side, each into a log
-# of its own that is printed when all three have ended.
+# of its own that is printed when all three have ended. The grade's
+# sources, which two parts read, are made first.
 CI_PARTS = ci-function ci-grade ci-layout
 
 .PHONY: $(CI_PARTS)
 
 ci:
 	mkdir -p $(BUILD)
+	$(MAKE) grade-design
 	status=0; \
 	for part in $(CI_PARTS); do \
 	  $(MAKE) $$part > $(BUILD)/$$part.log 2>&1 & \
@@ -602,6 +615,7 @@ ci-function:
 	$(MAKE) eco-model-check
 
 ci-grade: grade-function-full
+	$(MAKE) four-state-bench four-state-bench-damaged
 
 GRADE_LAYOUT_VARS = KCBF_GRADE=125 $(GRADE_VARS)
 

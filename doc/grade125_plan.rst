@@ -373,3 +373,61 @@ configuration, and at 10 ns and 8 ns on every release in ``make signoff``.
 Each change above keeps the ports' cycle behaviour, so the bench needs no
 change. The read-ahead is checked by the bench's marker, reset and filter
 runs at both periods, and by the model's vectors.
+
+7. As built
+===========
+
+The grade's layout (run 17) departs from sections 3.1, 3.2 and 3.6 where
+its global-route reports gave a reason. The table below lists each
+departure. The figures are from global routing at the slow corner unless
+a corner is named. Run 17's record gives every trial.
+
+=========================  ==============================================  ==============================================
+Item                       Built                                           Reason
+=========================  ==============================================  ==============================================
+Grade sources              ``grade/kcbf125.patch``, applied to a copy      the release sources and netlists stay as they
+                           after the two ECO patches                       were, and the releases rebuild from them
+ADC line                   two ``dlygate4sd3`` and a third cell sized      with a fixed third cell the hold side moved by
+                           for each pin on the tree (``dlygate4sd3`` on    up to 0.6 ns between placements, since repair
+                           all 13 pins); pad, line and sample register     put inverter pairs into the line; a
+                           in one row beside the pad, the line's nets      ``dlygate4sd1`` left 0.986 ns of hold
+                           held from repair
+DAC registers              beside their pads, with a buffer of their own   the wire from registers placed among the drive
+                           for the scan chain and the nets to the pads     logic, and the chain's wire on the same net,
+                           held from repair                                split two seeds by 0.18 ns
+DAC hold in the flow       left out of repair at every stage and timed     with two corners loaded the flow gives
+                           by the sign-off's modes and the path reports    ``dac_clk`` the slow delays at the fast corner
+                           one corner at a time                            and added hold cells that one corner at a time
+                                                                           does not need
+``dac_clk`` line           ``dlygate4sd3`` and ``dlygate4sd1`` set after   with the registers at the pads the release line
+                           the tree (``DAC_LINE_CELLS``); the RTL keeps    left 1.10 ns of setup and 0.055 ns of hold; a
+                           release 1.2's two ``dlygate4sd3``               third cell, as planned, moved the edge the wrong
+                                                                           way (hold -0.119 ns)
+bclk reset tree            first level clustered within each band          clustered across the macro rows it overflowed
+                           between macro rows: 250, 32, 4 and 1 buffers    the middle channels by 21 tracks
+Repair                     setup margin of 0.4 ns                          the drive multiplier kept 0.215 ns without it
+=========================  ==============================================  ==============================================
+
+Sized on the tree, the ``dac_clk`` line's two cells gave the DAC window
+below at the slow corner on one placement. The pair is fixed in the
+settings, since a choice made again at each placement took
+``dlygate4sd2`` twice on the second seed and split the seeds by 0.15 ns.
+
+=====================  =====================  ==========  ==========
+First cell             Second cell            Setup (ns)  Hold (ns)
+=====================  =====================  ==========  ==========
+``dlygate4sd1``        ``dlygate4sd1``        +0.275      +0.880
+``dlygate4sd2``        ``dlygate4sd2``        +0.425      +0.715
+``dlygate4sd3``        ``dlygate4sd1``        +0.625      +0.494
+``dlygate4sd1``        ``dlygate4sd3``        +0.629      +0.489
+``dlygate4sd3``        ``dlygate4sd3``        +0.980      +0.102
+=====================  =====================  ==========  ==========
+
+The grade's layout is sensitive to its netlist at global placement. A
+``dlygate4sd3`` in place of the ``dlygate4sd2`` at the floorplan moved
+the register file into the filter band, and global routing then
+overflowed by 1,159 tracks in the middle channels of rows 3 and 5.
+Regions that hold each unit's cells to its band are refused by the
+placer, which closes every region to other cells. The line's third cell
+is therefore placed as a ``dlygate4sd2`` and sized on the tree, which
+leaves global placement unchanged.

@@ -954,3 +954,52 @@ across every crossing among bclk, hclk and qclk. The SRAM clock pins are
 sinks of the tree of their port's clock. Until the tree is built, the
 layout constraints give the clocks this planned insertion delay, and
 9.7 ns to the ``dac_clk`` pin.
+
+13. The 125 MHz grade
+=====================
+
+13.1 Clocks and function
+------------------------
+
+The 125 MHz grade is release 1.2 with bclk at 8.0 ns, hclk at 16.0 ns and
+qclk at 32.0 ns. ``dac_clk`` follows bclk, and rclk and the scan shift
+clock are unchanged. Every schedule counts cycles, so the function at the
+ports is release 1.2's cycle for cycle: the ADC to DAC latency of 6.5 bclk
+cycles, a transform in 22,528 hclk cycles, the fit and the ring's
+handshake. ``REVISION`` reads 1.2, and the part marking tells the grades
+apart. The pads, their order, the bond pads, the pins and the outline are
+release 1.2's.
+
+13.2 Changes against release 1.2
+--------------------------------
+
+The filter reads each bunch's history word with a lead of 6 instead of 5
+(4.4), and an 84-bit landing register in the filter band takes taps 1 to
+7 from the macro's output register. The products, sums, write-back and
+tap mask see each word in the same cycle as before. At the edge where
+port A of a history RAM writes bunch b, port B reads bunch b + 5, so the
+two ports never address one word.
+
+The grade is laid out afresh, so ``FB_TRIP`` is an ordinary scan flop,
+and scan sets and observes it. The chains hold 4,297 flops in four chains
+of 1,074 and 1,075. The note on the untested flop in 8.1 does not apply.
+
+The converter paths are built beside their pads. Each ADC input runs from
+its pad through two ``dlygate4sd3`` and a third delay cell, sized for each
+pin once the clock tree is built, to its sample register, all in one row
+by the pad. Each DAC register stands at its pad's core pin and sends the
+scan chain on through a buffer of its own. The ``dac_clk`` line is a
+``dlygate4sd3``, a ``dlygate4sd1`` and a ``buf_4`` after the inverter.
+
+The bclk reset leaves its synchronizer through a tree of four levels,
+clustered by location within the bands between the macro rows, to its
+1,959 register resets. The 30 spare-cell groups (11.4) are placed by the
+layout after the clock tree, at the centres of the table in 11.4.
+
+13.3 Test
+---------
+
+In scan shift the tester drives the ADC pins 2.0 to 10.0 ns after the
+bclk edge, as the ADC does in operation. A release 1.2 test program,
+which drives them at the edge, misses hold at the sample registers of the
+grade. The other scan budgets are those of the interface document.

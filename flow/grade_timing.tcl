@@ -33,7 +33,12 @@ if {$tree} {
   set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
-estimate_parasitics -$wires
+if {[info exists ::env(TIMING_SPEF)]} {
+  read_spef $::env(TIMING_SPEF)
+  set wires $::env(TIMING_SPEF)
+} else {
+  estimate_parasitics -$wires
+}
 puts "corner $corner, constraints $::env(TIMING_SDC), wires from $wires,\
   clocks [expr {$tree ? {propagated} : {ideal}}]"
 
@@ -190,3 +195,30 @@ report_checks -path_delay max -from [get_ports {adc_data[*] adc_rev}] -digits 3
 report_checks -path_delay min -from [get_ports {adc_data[*] adc_rev}] -digits 3
 report_checks -path_delay max -to [get_ports {dac_data[*]}] -digits 3
 report_checks -path_delay min -to [get_ports {dac_data[*]}] -digits 3
+
+# ---------------------------------------------------------------- groups
+# Worst setup and hold of the plan's path groups inside the core
+proc group_slack {delay from to} {
+  set paths [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1 -sort_by_slack]
+  if {[llength $paths] == 0} {
+    return "-"
+  }
+  return [format "%.3f" [get_property [lindex $paths 0] slack]]
+}
+
+set fir  u_core.u_fir
+set hist [get_pins -quiet u_core.u_fir.u_hist_ram*/u_ram/u_macro/B_DOUT*]
+set srams [get_cells -quiet -hierarchical *u_macro]
+set groups [list \
+  "history RAM read to landing" [get_cells $fir.u_hist_ram*.u_ram.b_rdata*] [get_cells $fir.history_land*] \
+  "filter products"             [get_cells "$fir.history_land* $fir.coef_tap* $fir.tap_mask*"] [get_cells $fir.product*] \
+  "filter adder tree"           [get_cells "$fir.product* $fir.sum_* $fir.taps_later* $fir.tap_now*"] \
+                                [get_cells "$fir.sum_* $fir.taps_later* $fir.y*"] \
+  "drive multiplier"            [all_registers] [get_cells u_core.u_drive.product*] \
+  "SRAM read"                   [get_pins -of_objects $srams -filter "direction == output"] [all_registers] \
+  "SRAM inputs"                 [all_registers] [get_pins -of_objects $srams -filter "direction == input"]]
+puts "\n==== path groups"
+puts [format "%-30s %10s %10s" group setup_ns hold_ns]
+foreach {name from to} $groups {
+  puts [format "%-30s %10s %10s" $name [group_slack max $from $to] [group_slack min $from $to]]
+}
