@@ -359,7 +359,10 @@ PADS_DIR      ?= $(BUILD)/pads
 PADS_RUN      ?=
 PADS_PLATFORM  = $(FLOW_HOME)/platforms/ihp-sg13g2
 PADS_TIMING    = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(PADS_DIR)/$(mode)_$(corner).tsv))
-PAD_LIST       = $(PYTHON) scripts/pad_list.py --config $(LAYOUT_CONFIG) --sdc constraints/kcbf_func.sdc
+PADS_DOC      ?= doc/pads.rst
+PAD_LIST_ARGS ?=
+PAD_LIST       = $(PYTHON) scripts/pad_list.py --config $(LAYOUT_CONFIG) --sdc constraints/kcbf_func.sdc \
+                 $(PAD_LIST_ARGS)
 
 .PHONY: pads pads-damaged
 
@@ -380,7 +383,7 @@ $(foreach mode,func shift, \
   $(eval $(call port-timing,$(mode),fast,fast_1p32V_m40C)))
 
 pads: $(PADS_TIMING)
-	$(PAD_LIST) --def $(FINAL_DEF) --timing $(PADS_TIMING) --run "$(PADS_RUN)" --output doc/pads.rst
+	$(PAD_LIST) --def $(FINAL_DEF) --timing $(PADS_TIMING) --run "$(PADS_RUN)" --output $(PADS_DOC)
 
 # A layout without the bond pad of dac_clk, and a timing table without its
 # ADC hold figure, must each fail.
@@ -548,6 +551,17 @@ grade-spares-damaged:
 	status=0; $(PYTHON) scripts/check_spares.py $(GRADE_DIR)/spares_damaged/final.def || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the damaged layout did not fail the check (exit $$status)"; exit 1; fi
 	@echo "the damaged layout failed the check, as it must"
+
+# ---------------------------------------------------------------- grade pad list
+# The grade's pad list with the timing at its pins, on the parasitics of
+# its whole sign-off; GRADE_PADS_RUN names that run in the document.
+.PHONY: grade-pads
+
+GRADE_PADS_RUN ?=
+
+grade-pads:
+	KCBF_GRADE=125 $(MAKE) $(GRADE_CHECK_VARS) PADS_DOC=doc/pads_kcbf125.rst PADS_RUN="$(GRADE_PADS_RUN)" \
+	  PAD_LIST_ARGS="--period 8.0 --adc-shift-min 2.0 --title ', 125 MHz grade'" pads
 
 # ---------------------------------------------------------------- grade views
 # The hand-off views of the grade, each read back, with the damaged copies
