@@ -254,3 +254,47 @@ apart too. ``make views-damaged`` reads a LEF with a broken line, a LEF
 without a pin, a SPEF cut in half, an SDC that names a port the chip lacks
 and a model with a renamed pin, and it fails unless each of them fails its
 read-back.
+
+10. The 125 MHz grade
+=====================
+
+The 125 MHz grade is release 1.2's function on a layout of its own, with
+bclk at 8.0 ns. A board built for release 1.2 takes it unchanged: the
+pads, their order, the bond pads, the pins and the outline are release
+1.2's, and the sign-off's frozen check holds the grade to them.
+``REVISION`` reads 1.2 on both, so software cannot tell the grades apart,
+and the part marking does. The function at the ports is release 1.2's
+cycle for cycle, and the datasheet, section 13, gives what changed inside.
+
+The grade's figures below are those of its layout, run 18, at the slow
+corner where the insertion delay is largest, and the largest skew over the
+three corners.
+
+==================================  ============  ============
+Figure                              Measured      Target
+==================================  ============  ============
+Insertion delay, bclk pad to sink   2.664 ns      3.5 ns
+Skew within a domain                0.163 ns      0.6 ns
+Skew across a crossing (bound)      0.209 ns      0.8 ns
+``dac_clk`` pin after falling bclk  9.31 ns       none
+ADC to DAC latency at the pins      7.66 bclk     10 bclk
+==================================  ============  ============
+
+``dac_clk`` rises 9.31 ns after the falling bclk edge at the slow corner,
+so the DAC takes each word 1.66 bclk cycles after the edge that launched
+it. At 8 ns the DAC window keeps 0.69 ns of setup and 0.48 ns of hold at
+the slow corner, and 0.53 ns and 1.22 ns at the fast one, against the
+interface document's 4.0 ns and 1.0 ns.
+
+The tester must drive the ADC pins 2.0 to 10.0 ns after the bclk edge in
+scan shift, as the ADC does in operation. A release 1.2 test program,
+which changes them at the edge, misses hold at the grade's ADC sample
+registers. The other scan budgets are release 1.2's. The scan chains of
+the grade hold 4,297 flops in four chains of 1,074 and 1,075, ``FB_TRIP``
+among them, so the release 1.2 patterns do not apply and the grade needs
+patterns of its own.
+
+The grade's hand-off views are made and read back like the release's
+(section 9) by ``make grade-views``, in ``build/kcbf125/views``, and its
+pad list with the timing at its pins by ``make grade-pads``, in
+``doc/pads_kcbf125.rst``.

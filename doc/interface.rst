@@ -66,8 +66,14 @@ DAC             ``dac_data`` 4.0 ns setup and 1.0 ns hold to ``dac_clk`` rising
 Ring in         ``ring_din``, ``ring_fin`` valid 45 ns after ``rclk`` rises
 Ring out        ``ring_dout``, ``ring_fout`` valid 50 ns before the next ``rclk_out`` rise
 Triggers        asynchronous, at least 3 bclk cycles high and 3 low
-Scan            shift at 25 MHz on ``bclk``, 10 ns input budget, 10 ns output budget
+Scan            shift at 25 MHz on ``bclk``, 10 ns input budget, 10 ns output budget;
+                on the 125 MHz grade the ADC pins change 2.0 to 10.0 ns after
+                ``bclk`` rises
 ==============  =================================================================
+
+On the 125 MHz grade bclk runs at 8 ns, and the ADC data change 2.0 to
+5.0 ns after ``bclk`` rises as before, so they are stable for 5.0 ns of
+each cycle. The other budgets are the same on both grades.
 
 2. Register ring
 ================

@@ -31,6 +31,8 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 14   eco2 (release 1.2)         before    ECO sign-off  +1.131     0         +0.070    0         0    1.673         57.4 %
 15   grade125_placement         30bbe20   global route  +0.366     0         +0.099    3         n/a  1.675         57 %
 16   release_rebuild            1ccf476   sign-off      +1.131     0         +0.070    1         0    1.673         57.4 %
+17   grade125_layout            33ade72   global route  +0.798     0         +0.096    2         n/a  1.693         58 %
+18   grade125_signoff           33ade72   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -79,3 +81,15 @@ with the new testbench and constraints (``runs/release_rebuild.rst``). Its
 DEFs are byte for byte those of runs 11, 13 and 14; WNS and hold are the
 worst over the three sign-offs, and overflow and area are run 11's, whose
 layout it rebuilt.
+
+Run 17 is the grade's layout through global routing, fifteen trials of
+the flow, with a second placement seed from the sixth on
+(``runs/grade125_layout.rst``). The row gives its last trial, with the
+flow's own timing of the functional mode at global route; trials b and i
+overflowed by 21 and 1,159 tracks, and trial j was refused by the placer.
+
+Run 18 is the grade's routed layout with its whole sign-off and own checks
+(``runs/grade125_signoff.rst``). Its WNS is the DAC pins' setup at the fast
+corner and its hold that of the shift mode at ``ring_din``; the functional
+hold is +0.109 ns. Its first sign-off stopped in the netlist reader on a
+net named like its buffer.
