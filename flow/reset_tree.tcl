@@ -403,7 +403,7 @@ while 1 {
     }
     set master [expr {$rt_level == 1 ? $rt_master : $rt_upper_master}]
     set inst [odb::dbInst_create $rt_block $master $name]
-    set net [odb::dbNet_create $rt_block $name]
+    set net [odb::dbNet_create $rt_block ${name}_net]
     lassign [reset_tree::in_out $inst] input output
     $output connect $net
     foreach point $group {
