@@ -9,7 +9,7 @@ Run 18: the grade's routed layout and its sign-off
 Run 18 routed trial o of run 17 to the filled GDS (``make grade-finish``,
 ten minutes at six threads) and judged it with the whole sign-off of level
 ``kcbf125`` and the grade's own checks (``make grade-checks``). The flow
-and sources are those of commit 33ade72; the layout's DEF has SHA-256
+and sources are those of commit 49557d2; the layout's DEF has SHA-256
 ``badbbd301310``.
 
 1. First attempt

@@ -31,8 +31,8 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 14   eco2 (release 1.2)         before    ECO sign-off  +1.131     0         +0.070    0         0    1.673         57.4 %
 15   grade125_placement         30bbe20   global route  +0.366     0         +0.099    3         n/a  1.675         57 %
 16   release_rebuild            1ccf476   sign-off      +1.131     0         +0.070    1         0    1.673         57.4 %
-17   grade125_layout            33ade72   global route  +0.798     0         +0.096    2         n/a  1.693         58 %
-18   grade125_signoff           33ade72   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
+17   grade125_layout            49557d2   global route  +0.798     0         +0.096    2         n/a  1.693         58 %
+18   grade125_signoff           49557d2   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
