@@ -41,8 +41,10 @@ in ``runs/signoff.csv``::
 
 The routing row is listed in ``signoff/pending`` as for the releases, and
 ``make check-signal-layers`` on the grade's layout finds every routed
-signal wire and via on Metal1 to Metal5. A third whole run with
-``--record`` wrote the grade's rows.
+signal wire and via on Metal1 to Metal5. A third whole run on the same
+layout, with ``--record``, wrote the grade's 16 rows and ended::
+
+    SIGNOFF OPEN kcbf125 (not signed off): 29 passed; open: routing; not applicable: rebuilt, levels, faults, record
 
 The main figures of the sign-off are below.
 
