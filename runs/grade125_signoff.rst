@@ -126,7 +126,12 @@ Reset tree                             1,959 sinks and 1,959 recovery checks
 Four-state bench with assertions       markers, workload and image pass
 =====================================  ==================================================
 
-The kit's extra DRC rules were not run on the grade's GDS in this run.
+The scan trace's new condition, chains within one flop of each other,
+was seen to fail once by hand on a copy of the grade's netlist in which
+the last flop of chain 0 was moved to the end of chain 3 (``chains of
+1073 to 1076 flops, more than one flop apart``); that damage is not a make
+target. The kit's extra DRC rules were not run on the grade's GDS in this
+run.
 
 5. Picture
 ==========
