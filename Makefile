@@ -171,7 +171,13 @@ OWN_CHECKS_DAMAGED = check-clock-tree-damaged check-latency-damaged check-signal
 
 .PHONY: signoff signoff-record own-checks own-checks-damaged
 
+# A whole run of make signoff writes about 20 GB into the build folder.
+SIGNOFF_FREE_GB ?= 30
+
 signoff:
+	@free=$$(df -P -B1G $(BUILD)/ | awk 'NR == 2 {print $$4}'); \
+	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
+	  echo "$(BUILD) has $$free GB free, make signoff needs $(SIGNOFF_FREE_GB) GB"; exit 1; fi
 	$(MAKE) finish routed-picture
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \

@@ -33,6 +33,7 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 16   release_rebuild            1ccf476   sign-off      +1.131     0         +0.070    1         0    1.673         57.4 %
 17   grade125_layout            49557d2   global route  +0.798     0         +0.096    2         n/a  1.693         58 %
 18   grade125_signoff           49557d2   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
+19   release13                  4e7ad20   stopped       +1.131     0         +0.079    1         0    1.667         57.1 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -93,3 +94,8 @@ Run 18 is the grade's routed layout with its whole sign-off and own checks
 corner and its hold that of the shift mode at ``ring_din``; the functional
 hold is +0.109 ns. Its first sign-off stopped in the netlist reader on a
 net named like its buffer.
+
+Run 19 is the first release run of the grade (``runs/release13.rst``). It
+rebuilt release 1.0 byte for byte and signed it off, and stopped in its
+own checks when the build disk filled; its row gives release 1.0's
+figures.
