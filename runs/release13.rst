@@ -34,5 +34,18 @@ the grade's trials of run 17 beside the new one. Those caches were
 removed (61 GB free afterwards), and ``make signoff`` now stops at once
 where its build folder has less than 30 GB free.
 
-Release 1.3 has not been released: its run of ``make signoff`` is still
-to be made.
+2. Release bars on run 18's layout
+==================================
+
+``signoff run signoff/kcbf125.toml --release`` ran once, from 11:11:48 to
+11:39:52 UTC, on run 18's layout in the working build, which the release
+run rebuilds from the same commit and thread count. Nothing may stay open
+at the release bars, so it ended on the tool row alone, with the record
+check holding every figure to the grade's rows::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL kcbf125 (not signed off): 30 passed; failed: routing; not applicable: rebuilt, levels, faults
+
+Release 1.3 has not been released: its run of ``make signoff`` from a
+clean checkout is still to be made, and the release bars then run on that
+build.
