@@ -602,7 +602,8 @@ GRADE_NETLIST ?= $(GRADE_LAYOUT)/kcbf_placed.v
 
 # ---------------------------------------------------------------- CI
 # CI holds the level under work, the 125 MHz grade: its lock, design,
-# bench at 8 ns, mutants and coverage, its synthesis and flow through
+# bench at 8 ns, mutants and coverage, the bench in the four-state
+# simulator with the RTL's assertions, its synthesis and flow through
 # placement with the checks of the placed design (constraints, macros and
 # supplies, floorplan and scan), the equivalence of the placed netlist with
 # its RTL and its early sign-off. Beside it run the lock, design and bench
@@ -635,11 +636,11 @@ ci-function:
 	$(MAKE) eco-model-check
 
 ci-grade: grade-function-full
-	$(MAKE) four-state-bench four-state-bench-damaged
 
 GRADE_LAYOUT_VARS = KCBF_GRADE=125 $(GRADE_VARS)
 
 ci-layout:
+	$(MAKE) four-state-bench four-state-bench-damaged
 	$(MAKE) grade-place
 	$(MAKE) $(GRADE_LAYOUT_VARS) check-flow
 	$(MAKE) $(GRADE_LAYOUT_VARS) check-placement
