@@ -123,7 +123,8 @@ Scan chains                            four of 1,074 and 1,075 flops, flush pass
 Four-state outputs after reset         pass
 Spare groups                           30 groups, farthest register 195.2 um
 Reset tree                             1,959 sinks and 1,959 recovery checks
-Four-state bench with assertions       markers, workload and image pass
+Four-state bench with assertions       markers, workload and image pass (all twelve
+                                       tests after run 18, in 2 minutes)
 =====================================  ==================================================
 
 The scan trace's new condition, chains within one flop of each other,
