@@ -131,8 +131,16 @@ The scan trace's new condition, chains within one flop of each other,
 was seen to fail once by hand on a copy of the grade's netlist in which
 the last flop of chain 0 was moved to the end of chain 3 (``chains of
 1073 to 1076 flops, more than one flop apart``); that damage is not a make
-target. The kit's extra DRC rules were not run on the grade's GDS in this
-run.
+target.
+
+The kit's extra DRC rules ran once alone on the grade's GDS afterwards
+(``make signoff-extra-drc EXTRA_DRC_CONFIG=signoff/kcbf125.toml``, 11:11:47
+to 12:28:23 UTC) and found no marker::
+
+    PASS  drc          3 of 3 items passed, 4591 s
+
+A first start of that run at 09:23 UTC died when the build disk filled
+(run 19).
 
 5. Picture
 ==========
