@@ -217,6 +217,27 @@ signoff-extra-drc-eco1:
 signoff-extra-drc-eco2:
 	$(MAKE) signoff-extra-drc EXTRA_DRC_CONFIG=signoff/kcbf_eco2.toml EXTRA_DRC_NAME=eco2_extra_drc
 
+# Chains within one flop of each other (the trace's spread condition): a
+# copy of the netlist whose chains are 2 and 2,147 flops long, with every
+# flop still on a chain, must fail the trace on that condition.
+.PHONY: scan-spread-damaged
+
+SCAN_SPREAD_DIR ?= $(BUILD)/scan_spread_damaged
+
+scan-spread-damaged:
+	mkdir -p $(SCAN_SPREAD_DIR)
+	$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_SPREAD_DIR)/intact.f \
+	  --write-spread-damage $(SCAN_SPREAD_DIR)/kcbf_chip.v > $(SCAN_SPREAD_DIR)/intact.log 2>&1 || \
+	  { cat $(SCAN_SPREAD_DIR)/intact.log; exit 1; }
+	tail -1 $(SCAN_SPREAD_DIR)/intact.log
+	status=0; $(PYTHON) scripts/scan_chains.py $(SCAN_SPREAD_DIR)/kcbf_chip.v \
+	  --plusargs $(SCAN_SPREAD_DIR)/damaged.f > $(SCAN_SPREAD_DIR)/trace.log 2>&1 || status=$$?; \
+	  tail -2 $(SCAN_SPREAD_DIR)/trace.log; \
+	  if [ $$status -ne 1 ]; then echo "the damaged netlist did not fail the trace (exit $$status)"; exit 1; fi; \
+	  grep -q "more than one flop apart" $(SCAN_SPREAD_DIR)/trace.log || \
+	    { echo "the damaged netlist failed the trace for another reason"; exit 1; }
+	@echo "the damaged netlist failed the spread condition, as it must"
+
 # The kit's antenna deck with a diode counted only where the metal up to
 # the layer judged already joins it to the gate (scripts/check_antenna_strict.py);
 # the sign-off's antenna check does not judge this. It takes about half an
@@ -548,6 +569,7 @@ grade-signoff: grade-design
 
 grade-checks: grade-design
 	$(MAKE) -k $(GRADE_CHECK_VARS) own-checks own-checks-damaged
+	$(MAKE) $(GRADE_CHECK_VARS) scan-spread-damaged SCAN_SPREAD_DIR=$(GRADE_DIR)/scan_spread_damaged
 	$(MAKE) -k grade-converter-pins grade-converter-pins-damaged grade-spares grade-spares-damaged \
 	  grade-reset-tree-damaged four-state-bench four-state-bench-damaged
 
@@ -669,6 +691,8 @@ ci-layout:
 	$(MAKE) $(GRADE_LAYOUT_VARS) check-placement
 	$(MAKE) $(GRADE_LAYOUT_VARS) check-placement-damaged
 	$(MAKE) $(GRADE_LAYOUT_VARS) placed-netlist
+	$(MAKE) $(GRADE_LAYOUT_VARS) scan-spread-damaged SCAN_NETLIST=$(GRADE_LAYOUT)/kcbf_placed.v \
+	  SCAN_SPREAD_DIR=$(GRADE_DIR)/scan_spread_placed
 	$(MAKE) grade-equivalence
 	$(SIGNOFF) run signoff/kcbf125.toml --early $(GRADE_LAYOUT)/kcbf_placed.def --out $(BUILD)/signoff/kcbf125_early
 

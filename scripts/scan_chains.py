@@ -317,6 +317,41 @@ def trace_chain(netlist, chain, owner):
         source = inst
 
 
+# ---------------------------------------------------------------- damaged copy
+# A copy in which every flop stays on a chain but the chains are far apart
+# in length: the scan inputs of the second flop of the first chain and the
+# last flop of the last chain trade nets, and so do the two chains' scan
+# output pads. The first chain then ends after two flops on the last
+# chain's end, and the last chain takes the rest of the first.
+def swap_pin(text, inst, pin, other, other_pin):
+    spans = []
+    for name, port in ((inst, pin), (other, other_pin)):
+        start = re.search(r"(?m)^\s*\S+\s+%s\s*\(" % re.escape(name), text)
+        if start is None:
+            raise NetlistError("damage: no instance %s in the netlist text" % display(name))
+        end = text.find(");", start.end())
+        connection = re.compile(r"\.%s\(([^()]*)\)" % re.escape(port)).search(text, start.end(), end)
+        if connection is None:
+            raise NetlistError("damage: no pin %s on %s" % (port, display(name)))
+        spans.append(connection.span(1))
+    (a_start, a_end), (b_start, b_end) = sorted(spans)
+    return (text[:a_start] + text[b_start:b_end] + text[a_end:b_start]
+            + text[a_start:a_end] + text[b_end:])
+
+
+def write_spread_damage(netlist_path, out_path, chains):
+    first, last = chains[0][0], chains[-1][0]
+    if len(first) < 3 or len(last) < 3:
+        raise NetlistError("damage: chains too short to unbalance")
+    text = open(netlist_path).read()
+    text = swap_pin(text, first[1], "SCD", last[-1], "SCD")
+    text = swap_pin(text, "u_pad_scan_out_0", "c2p", "u_pad_scan_out_%d" % (len(chains) - 1), "c2p")
+    with open(out_path, "w") as out:
+        out.write(text)
+    print("damaged copy: chain 0 of %d flops, chain %d of %d flops expected"
+          % (2, len(chains) - 1, len(first) + len(last) - 2))
+
+
 # ---------------------------------------------------------------- outputs
 def write_outputs(args, chains):
     with open(args.plusargs, "w") as out:
@@ -337,6 +372,8 @@ def main():
     parser.add_argument("--chains", type=int, default=SCAN_CHAINS)
     parser.add_argument("--plusargs", required=True, help="lengths for the testbench")
     parser.add_argument("--list", help="flops of every chain in shift order")
+    parser.add_argument("--write-spread-damage", metavar="NETLIST",
+                        help="after a passing trace, write a copy whose chains are far apart in length")
     args = parser.parse_args()
 
     # A failed trace leaves no lengths behind for the testbench
@@ -385,6 +422,12 @@ def main():
     print("scan chains: %d flops on %d chains, %d lockup latches"
           % (len(owner), len(chains), sum(len(chain[1]) for chain in chains)))
     print("scan chains PASS")
+    if args.write_spread_damage:
+        try:
+            write_spread_damage(args.netlist, args.write_spread_damage, chains)
+        except (NetlistError, OSError) as error:
+            print("scan chains: %s" % error)
+            return 2
     return 0
 
 
