@@ -128,10 +128,20 @@ Four-state bench with assertions       markers, workload and image pass (all twe
 =====================================  ==================================================
 
 The scan trace's new condition, chains within one flop of each other,
-was seen to fail once by hand on a copy of the grade's netlist in which
+was first seen to fail by hand on a copy of the grade's netlist in which
 the last flop of chain 0 was moved to the end of chain 3 (``chains of
-1073 to 1076 flops, more than one flop apart``); that damage is not a make
-target.
+1073 to 1076 flops, more than one flop apart``). After run 19 that damage
+became a make target, ``make scan-spread-damaged``: the scan inputs of
+chain 0's second flop and chain 3's last flop trade nets, and so do the
+two chains' scan output pads, so that every flop stays on a chain. On run
+18's final netlist and on its placed netlist the trace then failed on
+that condition alone::
+
+    scan chains: chains of 2 to 2147 flops, more than one flop apart
+    scan chains FAIL
+
+It runs in ``make grade-checks`` on the final netlist and in CI on the
+placed one.
 
 The kit's extra DRC rules ran once alone on the grade's GDS afterwards
 (``make signoff-extra-drc EXTRA_DRC_CONFIG=signoff/kcbf125.toml``, 11:11:47
@@ -141,6 +151,21 @@ to 12:28:23 UTC) and found no marker::
 
 A first start of that run at 09:23 UTC died when the build disk filled
 (run 19).
+
+After run 19, ``make grade-antenna-strict`` ran once, alone on one core
+(14:24:30 to 14:56:32 UTC), on the same GDS (SHA-256 ``9e547d342c35``). It
+runs a copy of the kit's antenna deck, written at run time, in which a
+diode lifts a gate to the diode limit only where the metal up to the
+layer judged already joins them; the sign-off's antenna check and the
+kit's deck count a diode that only a higher metal joins. It found no
+marker::
+
+    PASS  stricter antenna deck on final.gds: 31 categories, 0 markers, 1920 s
+
+Its damaged layout (``make check-antenna-strict-damaged``, in CI: an
+inverter whose input runs 300 um on Metal2 to a diode joined only on
+Metal3) passes the kit's deck with 0 markers and fails the stricter copy
+with 12 (``Ant.b`` from Metal2 up).
 
 5. Picture
 ==========
