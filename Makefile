@@ -574,9 +574,12 @@ grade-checks: grade-design
 	  grade-reset-tree-damaged four-state-bench four-state-bench-damaged
 
 # ADC window of at least 1.0 ns each side at every corner on the sign-off's
-# extraction, and the DAC window within 0.1 ns between two placement seeds
+# extraction, and the DAC window within 0.1 ns between two placement seeds,
+# each judged at global route. The grade's own path reports at global route
+# are made here too, since grade-finish does not write them.
 grade-converter-pins:
 	KCBF_GRADE=125 $(MAKE) $(GRADE_CHECK_VARS) $(GRADE_PADS_TIMING)
+	$(MAKE) grade-grt-timing
 	$(MAKE) grade-seed
 	$(PYTHON) scripts/check_converter_pins.py --adc $(GRADE_PADS_TIMING) \
 	  --dac-first $(GRADE_BASE_PATHS) --dac-second $(GRADE_SEED_PATHS)
