@@ -266,7 +266,8 @@ pads, their order, the bond pads, the pins and the outline are release
 and the part marking does. The function at the ports is release 1.2's
 cycle for cycle, and the datasheet, section 13, gives what changed inside.
 
-The grade's figures below are those of its layout, run 18, at the slow
+The grade's figures below are those of its layout, run 18, which run 21
+rebuilt byte for byte as release 1.3, at the slow
 corner where the insertion delay is largest, and the largest skew over the
 three corners.
 

@@ -34,6 +34,8 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 17   grade125_layout            49557d2   global route  +0.798     0         +0.096    2         n/a  1.693         58 %
 18   grade125_signoff           49557d2   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
 19   release13                  4e7ad20   stopped       +1.131     0         +0.079    1         0    1.667         57.1 %
+20   release13                  7d807fb   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
+21   release13 (release 1.3)    98482ac   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -99,3 +101,10 @@ Run 19 is the first release run of the grade (``runs/release13.rst``). It
 rebuilt release 1.0 byte for byte and signed it off, and stopped in its
 own checks when the build disk filled; its row gives release 1.0's
 figures.
+
+Runs 20 and 21 are the release runs of the grade (``runs/release13.rst``),
+each ``make signoff`` on a clean checkout with an empty build folder; their
+rows give the grade's figures, equal to run 18's, and every level's DEF
+came out byte for byte. Run 20 exited with status 2 on one own check whose
+input a clean build lacked; run 21, from commit 98482ac with that fixed,
+is the release run of 1.3.
