@@ -198,9 +198,9 @@ eco-picture: eco-finish scripts/spare_map.py scripts/eco_net_map.py
 # ---------------------------------------------------------------- equivalence
 # The final ECO netlist against the patched RTL
 eco-equivalence: eco-finish
-	$(LAYOUT_MAKE) eqcheck NETLIST=$(ECO_RESULTS)/6_final.v EQCHECK_DIR=$(ECO_DIR)/eqcheck \
-	  EQCHECK_HINTS=$(ECO_SYNTH_DIR)/stages \
-	  EQCHECK_RTL="$(ECO_SRC)/rtl/kcbf_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/kcbf_pkg\.sv$$' | sort | tr '\n' ' ')"
+	$(LAYOUT_MAKE) equivalence NETLIST=$(ECO_RESULTS)/6_final.v EQUIV_DIR=$(ECO_DIR)/eqcheck \
+	  EQUIV_HINTS=$(ECO_SYNTH_DIR)/stages \
+	  EQUIV_RTL="$(ECO_SRC)/rtl/kcbf_pkg.sv $$(ls $(ECO_SRC)/rtl/*.sv | grep -v '/kcbf_pkg\.sv$$' | sort | tr '\n' ' ')"
 
 # ---------------------------------------------------------------- views
 eco-views: eco-finish

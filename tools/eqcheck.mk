@@ -6,10 +6,12 @@ BUILD            ?= build
 GATESYN          ?= gatesyn
 EQCHECK          ?= eqcheck
 SYNTH_DIR        ?= $(BUILD)/synth
-EQCHECK_DIR      ?= $(BUILD)/eqcheck
+# The project's files call the check 'equivalence' and name its settings
+# EQUIV_*: its work folder, the RTL it reads and the synthesis hints.
+EQUIV_DIR        ?= $(BUILD)/equivalence
 EQCHECK_TOP      ?= kcbf_chip
-EQCHECK_RTL      ?= rtl/kcbf_pkg.sv $(filter-out rtl/kcbf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-EQCHECK_HINTS    ?= $(SYNTH_DIR)/stages
+EQUIV_RTL        ?= rtl/kcbf_pkg.sv $(filter-out rtl/kcbf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+EQUIV_HINTS      ?= $(SYNTH_DIR)/stages
 EQCHECK_WALL_S   ?= 3600
 NETLIST          ?= $(SYNTH_DIR)/$(EQCHECK_TOP).v
 
@@ -28,23 +30,23 @@ PYTHON           ?= python3
 
 .PHONY: eqcheck equivalence
 
-equivalence: eqcheck
+eqcheck: equivalence
 
 # eqcheck refuses a path through a link and inputs in its working folder,
 # so it runs in the resolved folder with its inputs in in/ below it.
-eqcheck: $(NETLIST)
+equivalence: $(NETLIST)
 	@set -e; \
-	work=$$(realpath -m $(EQCHECK_DIR)); \
+	work=$$(realpath -m $(EQUIV_DIR)); \
 	rm -rf $$work; mkdir -p $$work/in; \
 	if grep -q 'sg13g2_sdf' $(NETLIST); then scan=1; else scan=0; fi; \
 	$(GATESYN) ref --top $(EQCHECK_TOP) --all-boxes --threads 4 \
 	  $$( [ $$scan = 1 ] && echo --remove-port scan_out ) \
 	  $(addprefix --lib ,$(EQCHECK_LIBS)) \
 	  -o $$work/in/ref.v --findings $$work/in/ref.findings \
-	  $(EQCHECK_RTL) > $$work/reference.log 2>&1 || { tail -5 $$work/reference.log; exit 1; }; \
+	  $(EQUIV_RTL) > $$work/reference.log 2>&1 || { tail -5 $$work/reference.log; exit 1; }; \
 	if [ $$scan = 1 ]; then $(PYTHON) tools/eqcheck_prepare.py $(NETLIST) $$work/in/netlist.v $(EQCHECK_TOP); \
 	else cp $(NETLIST) $$work/in/netlist.v; fi; \
-	if [ -d $(EQCHECK_HINTS) ]; then cp -r $(EQCHECK_HINTS) $$work/in/hints; fi; \
+	if [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS) $$work/in/hints; fi; \
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \

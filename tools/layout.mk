@@ -116,7 +116,7 @@ $(SHIFT_HOLD_DB): $(LAYOUT_RESULTS)/4_1_cts.odb flow/shift_hold.tcl $(SHIFT_SDC)
 	SHIFT_DB_IN=$< SHIFT_DB_OUT=$@ SHIFT_SDC=$(SHIFT_SDC) \
 	  HOLD_SLACK_MARGIN=$(call CONFIG_VALUE,HOLD_SLACK_MARGIN) \
 	  DONT_USE_CELLS='$(call CONFIG_VALUE,DONT_USE_CELLS)' \
-	  $(LAYOUT_LAYPNR) flow/shift_hold.tcl > $(LAYOUT_DIR)/shift_hold.log 2>&1
+	  $(LAYOUT_ROUTER) flow/shift_hold.tcl > $(LAYOUT_DIR)/shift_hold.log 2>&1
 	grep -A1 "^shift hold" $(LAYOUT_DIR)/shift_hold.log
 	cp $@ $(LAYOUT_RESULTS)/4_cts.odb
 
@@ -147,7 +147,7 @@ $(ROUTE_ECO_DB): $(LAYOUT_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/meta
 	  ECO_HOLD_MARGIN=$(call CONFIG_VALUE,ROUTE_HOLD_MARGIN) \
 	  DONT_USE_CELLS='$(call CONFIG_VALUE,DONT_USE_CELLS)' \
 	  FILL_CELLS='$(call CONFIG_VALUE,FILL_CELLS)' \
-	  $(LAYOUT_LAYPNR) flow/route_eco.tcl > $(LAYOUT_DIR)/route_eco.log 2>&1
+	  $(LAYOUT_ROUTER) flow/route_eco.tcl > $(LAYOUT_DIR)/route_eco.log 2>&1
 	grep -A1 "^routed hold" $(LAYOUT_DIR)/route_eco.log
 	grep "^metal fill" $(LAYOUT_DIR)/route_eco.log
 	cp $@ $(LAYOUT_RESULTS)/5_route.odb
@@ -219,16 +219,18 @@ $(LAYOUT_DIR)/placed_timing.txt: $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb f
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 TIMING_DB=$< TIMING_SDC=$(LAYOUT_SDC) \
 	  $(shell command -v laypnr) -threads $(NUM_CORES) -exit flow/report_timing.tcl > $@ 2>&1
 
+# A session of the router on a hook or report script; the project's own
+# makefiles name it LAYOUT_ROUTER.
+LAYOUT_ROUTER = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(shell command -v laypnr) \
+  -threads $(NUM_CORES) -exit
+
 # Each stage from the tree on is timed at both corners, with the clocks
 # propagated: on placement estimates after the tree, on global routes after
 # global routing and on extracted wires after detailed routing.
-LAYOUT_LAYPNR = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(shell command -v laypnr) \
-  -threads $(NUM_CORES) -exit
-
 define stage-timing
 $(LAYOUT_DIR)/$(1)_timing_$(4).txt: $(LAYOUT_RESULTS)/$(2).odb flow/report_timing.tcl $(LAYOUT_SDC)
 	TIMING_DB=$$< TIMING_SDC=$(LAYOUT_SDC) TIMING_TREE=1 TIMING_WIRES=$(3) TIMING_CORNER=$(4) \
-	  $(LAYOUT_LAYPNR) flow/report_timing.tcl > $$@ 2>&1
+	  $(LAYOUT_ROUTER) flow/report_timing.tcl > $$@ 2>&1
 endef
 
 $(foreach corner,slow fast, \
@@ -259,7 +261,7 @@ path-reports: $(PATH_REPORTS)
 
 $(LAYOUT_DIR)/paths_$(PATH_STAGE)_%.txt: $(LAYOUT_RESULTS)/$(PATH_STAGE).odb flow/grade_timing.tcl
 	TIMING_DB=$< TIMING_SDC=$(PATH_SDC_$(word 1,$(subst _, ,$*))) TIMING_TREE=$(PATH_TREE) TIMING_WIRES=$(PATH_WIRES) \
-	  TIMING_CORNER=$(word 2,$(subst _, ,$*)) $(LAYOUT_LAYPNR) flow/grade_timing.tcl > $@.log 2>&1 \
+	  TIMING_CORNER=$(word 2,$(subst _, ,$*)) $(LAYOUT_ROUTER) flow/grade_timing.tcl > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 	mv $@.log $@
 
@@ -328,7 +330,7 @@ clock-reports: $(CLOCK_REPORTS)
 $(CLOCK_CHECK_DIR)/%.tsv: $(LAYOUT_RESULTS)/6_final.odb flow/clock_report.tcl $(CLOCK_SDC)
 	mkdir -p $(@D)
 	CLOCK_CORNER=$* CLOCK_DB=$< CLOCK_SDC=$(CLOCK_SDC) CLOCK_REPORT=$@ \
-	  $(LAYOUT_LAYPNR) flow/clock_report.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	  $(LAYOUT_ROUTER) flow/clock_report.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 
 # ---------------------------------------------------------------- fill timing
 # Slack of the final layout with the fill left out of the extraction and
@@ -345,4 +347,4 @@ $(FILL_CHECK_DIR)/%.tsv: $(LAYOUT_RESULTS)/6_final.odb flow/fill_timing.tcl cons
 	mkdir -p $(@D)
 	FILL_CORNER=$(word 1,$(subst _, ,$*)) FILL_MODE=$(word 2,$(subst _, ,$*)) FILL_DB=$< \
 	  FILL_SDC=constraints/kcbf_$(word 2,$(subst _, ,$*)).sdc FILL_REPORT=$@ \
-	  $(LAYOUT_LAYPNR) flow/fill_timing.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
+	  $(LAYOUT_ROUTER) flow/fill_timing.tcl > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }

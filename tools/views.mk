@@ -43,7 +43,7 @@ VIEWS_MODEL_SDC = $(VIEWS_DIR)/model/kcbf_func.sdc
 # environment, script, log name, views. A failed session leaves no view.
 define views-session
 	mkdir -p $(VIEWS_LOGS)
-	$(1) $(LAYOUT_LAYPNR) $(2) > $(VIEWS_LOGS)/$(3).log 2>&1 || \
+	$(1) $(LAYOUT_ROUTER) $(2) > $(VIEWS_LOGS)/$(3).log 2>&1 || \
 	  { tail -5 $(VIEWS_LOGS)/$(3).log; rm -f $(4); exit 1; }
 endef
 
