@@ -634,7 +634,7 @@ grade-views: grade-design
 grade-reset-tree-damaged:
 	mkdir -p $(GRADE_DIR)/reset_tree_damaged
 	status=0; RESET_TREE_DAMAGE=1 HOOK_DB=$(GRADE_RESULTS)/3_3_place_gp.odb HOOK_SDC=$(GRADE_RESULTS)/2_floorplan.sdc \
-	  HOOK_SCRIPT=flow/reset_tree.tcl KCBF_GRADE=125 $(LAYOUT_LAYPNR) flow/hook_session.tcl \
+	  HOOK_SCRIPT=flow/reset_tree.tcl KCBF_GRADE=125 $(LAYOUT_ROUTER) flow/hook_session.tcl \
 	  > $(GRADE_DIR)/reset_tree_damaged/run.log 2>&1 || status=$$?; \
 	grep "^reset tree" $(GRADE_DIR)/reset_tree_damaged/run.log | cut -c1-200; \
 	if [ $$status -eq 0 ] || ! grep -q "recovery checks from the synchronizer" $(GRADE_DIR)/reset_tree_damaged/run.log; then \
@@ -643,8 +643,8 @@ grade-reset-tree-damaged:
 
 # The grade's netlists against its RTL
 grade-equivalence: grade-design
-	$(MAKE) eqcheck NETLIST=$(GRADE_NETLIST) EQCHECK_DIR=$(GRADE_DIR)/eqcheck \
-	  EQCHECK_HINTS=$(GRADE_DIR)/synth/stages EQCHECK_RTL="$(GRADE_RTL)"
+	$(MAKE) equivalence NETLIST=$(GRADE_NETLIST) EQUIV_DIR=$(GRADE_DIR)/equivalence \
+	  EQUIV_HINTS=$(GRADE_DIR)/synth/stages EQUIV_RTL="$(GRADE_RTL)"
 
 GRADE_NETLIST ?= $(GRADE_LAYOUT)/kcbf_placed.v
 

@@ -52,7 +52,7 @@ register file with room under the fanout limit of 8.
    register u_core.u_regs.cfg_fb_trip: CLK joins clknet_leaf_32__00633_ (6 loads, 17.3 um from its centre)
    register u_core.u_regs.cfg_fb_trip: RESET_B joins net11942 (5 loads, 26.8 um from its centre)
 
-The ECO stage runs in three laypnr sessions. ``flow/eco2.tcl`` reads the
+The ECO stage runs in three sessions of the router. ``flow/eco2.tcl`` reads the
 ECO 1 database with the ECO 1 sign-off's parasitics, moves the 30 pins of
 the patch between nets, checks that every cell keeps its master, place and
 orientation, and writes the patched DEF. ``flow/eco2_route.tcl`` reads
