@@ -238,29 +238,6 @@ scan-spread-damaged:
 	    { echo "the damaged netlist failed the trace for another reason"; exit 1; }
 	@echo "the damaged netlist failed the spread condition, as it must"
 
-# The kit's antenna deck with a diode counted only where the metal up to
-# the layer judged already joins it to the gate (scripts/check_antenna_strict.py);
-# the sign-off's antenna check does not judge this. It takes about half an
-# hour on this die, so it runs alone, as the extra rules do. The damaged
-# layout is one that the kit's deck passes and the stricter copy must fail.
-.PHONY: check-antenna-strict check-antenna-strict-damaged grade-antenna-strict
-
-ANTENNA_CHECK_DIR   ?= $(BUILD)/antenna_strict
-ANTENNA_DAMAGED_DIR ?= $(BUILD)/antenna_strict_damaged
-
-check-antenna-strict: $(FINAL_GDS)
-	$(PYTHON) scripts/check_antenna_strict.py --work $(ANTENNA_CHECK_DIR) $(FINAL_GDS)
-
-check-antenna-strict-damaged:
-	mkdir -p $(ANTENNA_DAMAGED_DIR)
-	status=0; $(PYTHON) scripts/check_antenna_strict.py --write-damaged --work $(ANTENNA_DAMAGED_DIR) \
-	  $(ANTENNA_DAMAGED_DIR)/antenna_damaged.gds || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "the damaged layout did not fail the check (exit $$status)"; exit 1; fi
-	@echo "the damaged layout failed the check, as it must"
-
-grade-antenna-strict: grade-design
-	$(MAKE) $(GRADE_CHECK_VARS) check-antenna-strict ANTENNA_CHECK_DIR=$(GRADE_DIR)/antenna_strict
-
 own-checks: $(OWN_CHECKS)
 
 own-checks-damaged: $(OWN_CHECKS_DAMAGED)
@@ -688,7 +665,7 @@ ci-grade: grade-function-full
 GRADE_LAYOUT_VARS = KCBF_GRADE=125 $(GRADE_VARS)
 
 ci-layout:
-	$(MAKE) four-state-bench four-state-bench-damaged check-antenna-strict-damaged
+	$(MAKE) four-state-bench four-state-bench-damaged
 	$(MAKE) grade-place
 	$(MAKE) $(GRADE_LAYOUT_VARS) check-flow
 	$(MAKE) $(GRADE_LAYOUT_VARS) check-placement

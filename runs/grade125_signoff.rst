@@ -167,6 +167,12 @@ inverter whose input runs 300 um on Metal2 to a diode joined only on
 Metal3) passes the kit's deck with 0 markers and fails the stricter copy
 with 12 (``Ant.b`` from Metal2 up).
 
+The check was withdrawn after release 1.3, with its script, make targets
+and CI part: it wrote a modified copy of the kit's antenna deck at run
+time and judged antennas beside the sign-off's own antenna check, and the
+project keeps no copy of a kit file nor of a sign-off check. The figures
+above are what it printed when it ran; no later run repeats them.
+
 5. Picture
 ==========
 
