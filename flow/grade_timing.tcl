@@ -199,6 +199,9 @@ report_checks -path_delay min -to [get_ports {dac_data[*]}] -digits 3
 # ---------------------------------------------------------------- groups
 # Worst setup and hold of the plan's path groups inside the core
 proc group_slack {delay from to} {
+  if {[llength $from] == 0 || [llength $to] == 0} {
+    return "-"
+  }
   set paths [find_timing_paths -path_delay $delay -from $from -to $to -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return "-"
@@ -210,11 +213,11 @@ set fir  u_core.u_fir
 set hist [get_pins -quiet u_core.u_fir.u_hist_ram*/u_ram/u_macro/B_DOUT*]
 set srams [get_cells -quiet -hierarchical *u_macro]
 set groups [list \
-  "history RAM read to landing" [get_cells $fir.u_hist_ram*.u_ram.b_rdata*] [get_cells $fir.history_land*] \
-  "filter products"             [get_cells "$fir.history_land* $fir.coef_tap* $fir.tap_mask*"] [get_cells $fir.product*] \
-  "filter adder tree"           [get_cells "$fir.product* $fir.sum_* $fir.taps_later* $fir.tap_now*"] \
-                                [get_cells "$fir.sum_* $fir.taps_later* $fir.y*"] \
-  "drive multiplier"            [all_registers] [get_cells u_core.u_drive.product*] \
+  "history RAM read to landing" [get_cells -quiet $fir.u_hist_ram*.u_ram.b_rdata*] [get_cells -quiet $fir.history_land*] \
+  "filter products"             [get_cells -quiet "$fir.history_land* $fir.coef_tap* $fir.tap_mask*"] [get_cells -quiet $fir.product*] \
+  "filter adder tree"           [get_cells -quiet "$fir.product* $fir.sum_* $fir.taps_later* $fir.tap_now*"] \
+                                [get_cells -quiet "$fir.sum_* $fir.taps_later* $fir.y*"] \
+  "drive multiplier"            [all_registers] [get_cells -quiet u_core.u_drive.product*] \
   "SRAM read"                   [get_pins -of_objects $srams -filter "direction == output"] [all_registers] \
   "SRAM inputs"                 [all_registers] [get_pins -of_objects $srams -filter "direction == input"]]
 puts "\n==== path groups"

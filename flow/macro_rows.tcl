@@ -11,7 +11,8 @@ set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
 
-set halo        [lindex $::env(MACRO_PLACE_HALO) 0]
+# The halo across a row (x) and along it (y); the release's are equal.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 set site_width  0.48
 set row_height  3.78
 
@@ -97,16 +98,44 @@ foreach tokens $macro_rows {
   lappend row_heights $height
 }
 
+# Where a row's pair is wider than the core, the pair is stacked back to
+# back against the west side instead: the second macro below, its pins
+# facing as the row's do, and the first MACRO_STACK_GAP above it, its pins
+# facing the other way, into a strip MACRO_STACK_STRIP high along the top
+# edge. Only the top row may be stacked.
+set row_stacked {}
+foreach insts $row_insts {
+  set total 0.0
+  foreach inst $insts {
+    set total [expr {$total + double([[$inst getMaster] getWidth]) / $dbu}]
+  }
+  lappend row_stacked [expr {$total + 2 * $halo_x > $core_x1 - $core_x0}]
+}
+if {[lsearch -exact [lrange $row_stacked 0 2] 1] >= 0} {
+  error "only the top macro row may be wider than the core"
+}
+set stack_gap   [expr {[info exists ::env(MACRO_STACK_GAP)] ? $::env(MACRO_STACK_GAP) : 0.0}]
+set stack_strip [expr {[info exists ::env(MACRO_STACK_STRIP)] ? $::env(MACRO_STACK_STRIP) : 0.0}]
+
 set row_bottoms {}
 lappend row_bottoms $core_y0
-lappend row_bottoms [snap [expr {$core_y0 + [lindex $row_heights 0] + 2 * $halo + $lane_band}] \
+lappend row_bottoms [snap [expr {$core_y0 + [lindex $row_heights 0] + 2 * $halo_y + $lane_band}] \
   $core_y0 $row_height]
 lappend row_bottoms [snap [expr {[lindex $row_bottoms 1] + [lindex $row_heights 1] \
-  + 2 * $halo + $filter_band}] $core_y0 $row_height]
-lappend row_bottoms [snap_down [expr {$core_y1 - [lindex $row_heights 3]}] $core_y0 $row_height]
+  + 2 * $halo_y + $filter_band}] $core_y0 $row_height]
+if {[lindex $row_stacked 3]} {
+  lassign [lindex $row_insts 3] upper lower
+  set upper_bottom [snap_down [expr {$core_y1 - $stack_strip \
+    - double([[$upper getMaster] getHeight]) / $dbu}] $core_y0 $row_height]
+  set lower_bottom [snap_down [expr {$upper_bottom - $stack_gap \
+    - double([[$lower getMaster] getHeight]) / $dbu}] $core_y0 $row_height]
+  lappend row_bottoms $lower_bottom
+} else {
+  lappend row_bottoms [snap_down [expr {$core_y1 - [lindex $row_heights 3]}] $core_y0 $row_height]
+}
 
 set fit_band [expr {[lindex $row_bottoms 3] - [lindex $row_bottoms 2] - [lindex $row_heights 2] \
-  - 2 * $halo}]
+  - 2 * $halo_y}]
 if {$fit_band < 100} {
   error "fit band is only $fit_band um high: shorten the lane or filter band"
 }
@@ -115,26 +144,35 @@ puts [format "macro rows: lane band %.1f um, filter band %.1f um, fit band %.1f 
 
 # ---------------------------------------------------------------- macro placement
 # A pair sits centred with its halos touching. Where the side strips would
-# leave less than a halo of room beyond the halos, the pair goes against the
-# core sides instead and the room stays in the middle.
+# leave less than a halo of room beyond the halos, or where MACRO_ROW_FLUSH
+# is 1, the pair goes against the core sides instead and the room stays in
+# the middle. A stacked pair is placed as above.
+set row_flush [expr {[info exists ::env(MACRO_ROW_FLUSH)] && $::env(MACRO_ROW_FLUSH)}]
 set macro_boxes {}
-foreach insts $row_insts facing $row_facing bottom $row_bottoms {
+foreach insts $row_insts facing $row_facing bottom $row_bottoms stacked $row_stacked {
   set widths {}
   foreach inst $insts {
     lappend widths [expr {double([[$inst getMaster] getWidth]) / $dbu}]
   }
   set spare [expr {$core_x1 - $core_x0 - [lindex $widths 0] - [lindex $widths 1]}]
-  if {($spare - 2 * $halo) / 2 >= 2 * $halo} {
-    set west_x [expr {$core_x0 + ($spare - 2 * $halo) / 2}]
-    set east_x [expr {$west_x + [lindex $widths 0] + 2 * $halo}]
+  if {!$row_flush && ($spare - 2 * $halo_x) / 2 >= 2 * $halo_x} {
+    set west_x [expr {$core_x0 + ($spare - 2 * $halo_x) / 2}]
+    set east_x [expr {$west_x + [lindex $widths 0] + 2 * $halo_x}]
   } else {
     set west_x $core_x0
     set east_x [expr {$core_x1 - [lindex $widths 1]}]
   }
   set west_x [snap $west_x $core_x0 $site_width]
   set east_x [snap_down $east_x $core_x0 $site_width]
+  set bottoms [list $bottom $bottom]
+  set facings [list $facing $facing]
+  if {$stacked} {
+    set bottoms [list $upper_bottom $lower_bottom]
+    set facings [list [expr {$facing eq "south" ? "north" : "south"}] $facing]
+    set east_x $core_x0
+  }
 
-  foreach inst $insts x [list $west_x $east_x] width $widths {
+  foreach inst $insts x [list $west_x $east_x] width $widths bottom $bottoms facing $facings {
     set master [$inst getMaster]
     set orient [orientation_for $master $facing]
     $inst setOrient $orient
@@ -160,21 +198,30 @@ proc add_soft_blockage {block dbu x0 y0 x1 y1} {
   puts [format "channel blockage %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
 }
 
-foreach {west east} $macro_boxes {
+# A stacked pair has no channel between its macros: the logic beside it
+# is the fit band's. The rows listed in MACRO_OPEN_CHANNELS (0 for the
+# south row) keep their channels open to logic.
+set open_channels [expr {[info exists ::env(MACRO_OPEN_CHANNELS)] ? $::env(MACRO_OPEN_CHANNELS) : {}}]
+set row_index -1
+foreach {west east} $macro_boxes stacked $row_stacked {
+  incr row_index
+  if {$stacked || [lsearch -exact $open_channels $row_index] >= 0} {
+    continue
+  }
   lassign $west wx0 wy0 wx1 wy1
   lassign $east ex0 ey0 ex1 ey1
   set y0 [expr {min($wy0, $ey0)}]
   set y1 [expr {max($wy1, $ey1)}]
-  add_soft_blockage $block $dbu $core_x0 $y0 [expr {$wx0 - $halo}] $y1
-  add_soft_blockage $block $dbu [expr {$wx1 + $halo}] $y0 [expr {$ex0 - $halo}] $y1
-  add_soft_blockage $block $dbu [expr {$ex1 + $halo}] $y0 $core_x1 $y1
+  add_soft_blockage $block $dbu $core_x0 $y0 [expr {$wx0 - $halo_x}] $y1
+  add_soft_blockage $block $dbu [expr {$wx1 + $halo_x}] $y0 [expr {$ex0 - $halo_x}] $y1
+  add_soft_blockage $block $dbu [expr {$ex1 + $halo_x}] $y0 $core_x1 $y1
 }
 
 # ---------------------------------------------------------------- clock gates
 # The three matched gates sit side by side at the core centre, held inside
 # the filter band.
-set filter_low  [expr {[lindex $row_bottoms 1] + [lindex $row_heights 1] + $halo}]
-set filter_high [expr {[lindex $row_bottoms 2] - $halo}]
+set filter_low  [expr {[lindex $row_bottoms 1] + [lindex $row_heights 1] + $halo_y}]
+set filter_high [expr {[lindex $row_bottoms 2] - $halo_y}]
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {min(max(($core_y0 + $core_y1) / 2, $filter_low + 20), $filter_high - 20)}]
 set centre_y [snap_down $centre_y $core_y0 $row_height]

@@ -10,6 +10,12 @@
 # changed, and fills the rows again. The core's Metal2 to Metal5 fill then
 # goes into the database, so that every later check reads the same metal
 # as the GDS.
+#
+# A level whose route stage repairs hold in both modes runs this script
+# first with the shift constraints and ECO_FILL = 0, which leaves the rows
+# filled and adds no metal fill, and then with the functional ones. Hold
+# buffers of the second run only add delay, so they take no hold slack
+# from the first run's mode.
 
 set platform $::env(PLATFORM_DIR)
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -41,6 +47,8 @@ puts "routed hold, before repair:"
 report_worst_slack -min -digits 3
 report_checks -path_delay min -group_path_count 5 -format end
 
+set metal_fill [expr {![info exists ::env(ECO_FILL)] || $::env(ECO_FILL)}]
+
 remove_fillers
 repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules]
 filler_placement $::env(FILL_CELLS)
@@ -58,11 +66,15 @@ report_checks -path_delay min -group_path_count 5 -format end
 # and each other (the kit asks 0.42 um). The kit's own fill keeps 3.1 um
 # from every wire, which left 800 um windows over the logic bands under
 # the 25 % density minimum.
-density_fill -rules $::env(METAL_FILL_RULES) -area $::env(CORE_AREA)
-set counts [dict create]
-foreach fill [[ord::get_db_block] getFills] {
-  dict incr counts [[$fill getTechLayer] getName]
+if {$metal_fill} {
+  density_fill -rules $::env(METAL_FILL_RULES) -area $::env(CORE_AREA)
+  set counts [dict create]
+  foreach fill [[ord::get_db_block] getFills] {
+    dict incr counts [[$fill getTechLayer] getName]
+  }
+  puts "metal fill: $counts"
+} else {
+  puts "metal fill: left to the next run"
 }
-puts "metal fill: $counts"
 
 write_db $::env(ECO_DB_OUT)

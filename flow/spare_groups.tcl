@@ -100,8 +100,12 @@ namespace eval ::kcbf_spares {
     if {$measure ni {centroid centre}} {
       error "spare groups: SPARE_MEASURE is centroid or centre, not $measure"
     }
-    if {[llength $centres] != 60} {
-      error "spare groups: the table holds [expr {[llength $centres] / 2}] centres, not 30"
+    # A level with its own floorplan gives its table in SPARE_CENTRES and
+    # the number of groups in SPARE_GROUPS.
+    set centres [setting SPARE_CENTRES $centres]
+    set groups_planned [setting SPARE_GROUPS 30]
+    if {[llength $centres] != 2 * $groups_planned} {
+      error "spare groups: the table holds [expr {[llength $centres] / 2}] centres, not $groups_planned"
     }
     foreach inst [$block getInsts] {
       if {[string match spare_g* [$inst getName]]} {
@@ -112,7 +116,7 @@ namespace eval ::kcbf_spares {
     # ------------------------------------------------ table against the rows
     set plan [row_plan $block $pitch]
     if {[llength $plan] != [llength $centres]} {
-      puts "spare groups: warning: the row plan gives [expr {[llength $plan] / 2}] groups, the table 30"
+      puts "spare groups: warning: the row plan gives [expr {[llength $plan] / 2}] groups, the table $groups_planned"
     } else {
       set worst 0
       foreach {x y} $centres {px py} $plan {

@@ -10,8 +10,13 @@ import sys
 from collections import defaultdict
 
 # ---------------------------------------------------------------- targets
+# The releases' utilization targets; a level with a floorplan of its own
+# gives its plan's figures as PLAN_FLOORPLAN_UTILIZATION (low and high) and
+# PLAN_PLACED_UTILIZATION_MAX in its layout settings.
 FLOORPLAN_UTILIZATION = (52.0, 60.0)
 PLACED_UTILIZATION_MAX = 70.0
+SUPPLY_MASTERS = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS",
+                  "sg13g2_IOPadIOVdd": "IOVDD", "sg13g2_IOPadIOVss": "IOVSS"}
 SCAN_CHAINS = 4
 CHAIN_SPREAD = 0.01
 SCAN_ENABLE_FANOUT_MAX = 16
@@ -262,15 +267,17 @@ def utilization(layout, masters):
     return 100.0 * used / area(core)
 
 
-def check_utilization(report, layout, masters, floorplan):
+def check_utilization(report, layout, masters, floorplan, settings):
+    planned = settings.get("PLAN_FLOORPLAN_UTILIZATION")
+    low, high = [float(v) for v in planned.split()] if planned else FLOORPLAN_UTILIZATION
+    placed_max = float(settings.get("PLAN_PLACED_UTILIZATION_MAX", PLACED_UTILIZATION_MAX))
     if floorplan is not None:
         value = utilization(floorplan, masters)
-        low, high = FLOORPLAN_UTILIZATION
         report.result(low <= value <= high, "floorplan utilization",
                       "%.1f %% (target %.0f to %.0f %%)" % (value, low, high))
     value = utilization(layout, masters)
-    report.result(value <= PLACED_UTILIZATION_MAX, "placed utilization",
-                  "%.1f %% (at most %.0f %%)" % (value, PLACED_UTILIZATION_MAX))
+    report.result(value <= placed_max, "placed utilization",
+                  "%.1f %% (at most %.0f %%)" % (value, placed_max))
 
 
 def find_macros(layout, masters):
@@ -283,7 +290,11 @@ def find_macros(layout, masters):
     return found
 
 
-def check_macros(report, layout, masters, halo):
+def check_macros(report, layout, masters, halo_x, halo_y, settings):
+    # A level whose floorplan turns a macro over names it in
+    # PLAN_MACRO_FACING, as token and edge pairs.
+    words = settings.get("PLAN_MACRO_FACING", "").split()
+    facing_of = dict(zip(words[0::2], words[1::2]))
     found = find_macros(layout, masters)
     missing = [t for t, names in found.items() if len(names) != 1]
     report.result(not missing, "macros found", "missing or ambiguous: %s" % missing if missing
@@ -298,7 +309,7 @@ def check_macros(report, layout, masters, halo):
         for token in row:
             name = found[token][0]
             master_name, status, _, y, orient = layout.components[name]
-            if pin_facing(masters[master_name], orient) != facing:
+            if pin_facing(masters[master_name], orient) != facing_of.get(token, facing):
                 wrong.append("%s %s" % (token, orient))
             bottoms.append(y)
         row_bottoms.append(min(bottoms))
@@ -311,13 +322,14 @@ def check_macros(report, layout, masters, halo):
     rows_inside = 0
     for token, names in found.items():
         box = placed_box(layout, masters, names[0])
-        keep_out = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+        keep_out = (box[0] - halo_x, box[1] - halo_y, box[2] + halo_x, box[3] + halo_y)
         for name, component in layout.components.items():
             if is_core_cell(masters, component[0]) and overlap(placed_box(layout, masters, name), keep_out):
                 intruders += 1
         rows_inside += sum(1 for row in layout.rows if overlap(row, keep_out))
     report.result(intruders == 0 and rows_inside == 0, "macro halos",
-                  "%d cells and %d rows inside the %.0f um halos" % (intruders, rows_inside, halo))
+                  "%d cells and %d rows inside the %.0f by %.0f um halos"
+                  % (intruders, rows_inside, halo_x, halo_y))
     soft = sum(1 for is_soft, _ in layout.blockages if is_soft)
     report.result(soft > 0, "channel blockages", "%d soft placement blockages" % soft)
 
@@ -357,6 +369,29 @@ def check_pads(report, layout, masters, settings):
                   ", ".join(misplaced) if misplaced else "every signal pad on its listed side")
     report.result(not out_of_order, "pad order",
                   "out of order on " + ", ".join(out_of_order) if out_of_order else "as listed")
+
+    # Supply pads have no port: each side holds as many of each kind as
+    # its list names.
+    listed, found = {}, {}
+    for side in ("WEST", "EAST", "NORTH", "SOUTH"):
+        for token in settings.get("PAD_ORDER_" + side, "").split():
+            if token in ("VDD", "VSS", "IOVDD", "IOVSS"):
+                listed[(side, token)] = listed.get((side, token), 0) + 1
+    for name, component in layout.components.items():
+        kind = SUPPLY_MASTERS.get(component[0])
+        if kind is None:
+            continue
+        box = placed_box(layout, masters, name)
+        gaps = {"WEST": box[0] - die[0], "EAST": die[2] - box[2],
+                "SOUTH": box[1] - die[1], "NORTH": die[3] - box[3]}
+        side = min(gaps, key=gaps.get)
+        found[(side, kind)] = found.get((side, kind), 0) + 1
+    differ = ["%s %s: %d, listed %d" % (side.lower(), kind, found.get((side, kind), 0), count)
+              for (side, kind), count in sorted(listed.items()) if found.get((side, kind), 0) != count]
+    differ += ["%s %s: %d, listed 0" % (side.lower(), kind, count)
+               for (side, kind), count in sorted(found.items()) if (side, kind) not in listed]
+    report.result(not differ, "supply pad sides",
+                  "; ".join(differ) if differ else "%d supply pads, each side as listed" % sum(found.values()))
 
 
 def check_scan(report, layout, masters):
@@ -475,11 +510,12 @@ def main():
     masters = library_masters()
     layout = read_def(args.placed)
     floorplan = read_def(args.floorplan) if args.floorplan else None
-    halo = float(settings.get("MACRO_PLACE_HALO", "40").split()[0])
+    halo = settings.get("MACRO_PLACE_HALO", "40 40").split()
+    halo_x, halo_y = float(halo[0]), float(halo[-1])
 
     report = Report()
-    check_utilization(report, layout, masters, floorplan)
-    check_macros(report, layout, masters, halo)
+    check_utilization(report, layout, masters, floorplan, settings)
+    check_macros(report, layout, masters, halo_x, halo_y, settings)
     check_pads(report, layout, masters, settings)
     check_scan(report, layout, masters)
     check_layers(report, layout, settings)

@@ -3,7 +3,7 @@
 # check_spares.py  Spare-cell groups of a DEF against datasheet 11.4
 # ============================================================================
 """Checks the spare-cell groups (spare_gNN_KIND) of a placed or routed DEF:
-30 groups of the datasheet's cells, every spare input on a net driven by a
+30 groups (or --groups) of the datasheet's cells, every spare input on a net driven by a
 tie-low cell of its own group (at most eight inputs to a tie cell), so no
 spare flop's clock on a clock net, and every register of the core within
 the radius of a group's centroid. Exit 0 on pass, 1 on any failure."""
@@ -72,6 +72,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('def_file', help='placed or routed DEF of the chip')
     parser.add_argument('--radius', type=float, default=200.0, help='um from a register to a group (200)')
+    parser.add_argument('--groups', type=int, default=GROUPS,
+                        help='number of groups that the floorplan plans (%d in the releases)' % GROUPS)
     parser.add_argument('--liberty', help='Liberty file whose ff, latch and clock-gate cells are registers')
     parser.add_argument('--lef', default=os.path.join(KIT, 'lef/sg13g2_stdcell.lef'),
                         help='cell LEF for cell centres (cell origins without it)')
@@ -113,8 +115,8 @@ def main():
             pin_net[pin] = words[1]
 
     failures, clocks_tied = [], 0
-    if len(groups) != GROUPS:
-        failures.append('%d spare groups, not %d' % (len(groups), GROUPS))
+    if len(groups) != args.groups:
+        failures.append('%d spare groups, not %d' % (len(groups), args.groups))
     for number, cells in sorted(groups.items()):
         kinds = Counter(masters[cell] for cell in cells)
         ties = kinds.pop('sg13g2_tielo', 0)
