@@ -249,6 +249,7 @@ own-checks-damaged: $(OWN_CHECKS_DAMAGED)
 # its own. The project's own checks run on its layout as on the release's.
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/derivative.mk
 
 ECO_CONFIG      ?= signoff/kcbf_$(ECO).toml
 ECO_SIGNOFF_DIR  = $(BUILD)/signoff/$(ECO)
@@ -626,24 +627,24 @@ grade-equivalence: grade-design
 GRADE_NETLIST ?= $(GRADE_LAYOUT)/kcbf_placed.v
 
 # ---------------------------------------------------------------- CI
-# CI holds the level under work, the 125 MHz grade: its lock, design,
-# bench at 8 ns, mutants and coverage, the bench in the four-state
-# simulator with the RTL's assertions, its synthesis and flow through
-# placement with the checks of the placed design (constraints, macros and
-# supplies, floorplan and scan), the equivalence of the placed netlist with
-# its RTL and its early sign-off. Beside it run the lock, design and bench
-# of release 1.0 and the ECO 2 reference model. The releases' layouts,
+# CI holds the level under work, the compact derivative: its lock, design
+# and bench, its synthesis and flow through placement with the checks of
+# the placed design (flow, floorplan and utilization, macros and their
+# halos, pad and supply pad sides, scan chains and layers) on damaged
+# inputs too, the equivalence of the placed netlist with its RTL and its
+# early sign-off. Beside it run the lock, design and bench of release 1.0
+# and the ECO 2 reference model. The releases' and the grade's layouts,
 # mutants and coverage and every whole sign-off are left to make signoff.
 # The three parts share no file, so they run side by side, each into a log
-# of its own that is printed when all three have ended. The grade's
+# of its own that is printed when all three have ended. The derivative's
 # sources, which two parts read, are made first.
-CI_PARTS = ci-function ci-grade ci-layout
+CI_PARTS = ci-function ci-derivative ci-layout
 
 .PHONY: $(CI_PARTS)
 
 ci:
 	mkdir -p $(BUILD)
-	$(MAKE) grade-design
+	$(MAKE) kcbfc-design
 	status=0; \
 	for part in $(CI_PARTS); do \
 	  $(MAKE) $$part > $(BUILD)/$$part.log 2>&1 & \
@@ -660,21 +661,9 @@ ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
 	$(MAKE) eco-model-check
 
-ci-grade: grade-function-full
+ci-derivative: kcbfc-function
 
-GRADE_LAYOUT_VARS = KCBF_GRADE=125 $(GRADE_VARS)
-
-ci-layout:
-	$(MAKE) four-state-bench four-state-bench-damaged
-	$(MAKE) grade-place
-	$(MAKE) $(GRADE_LAYOUT_VARS) check-flow
-	$(MAKE) $(GRADE_LAYOUT_VARS) check-placement
-	$(MAKE) $(GRADE_LAYOUT_VARS) check-placement-damaged
-	$(MAKE) $(GRADE_LAYOUT_VARS) placed-netlist
-	$(MAKE) $(GRADE_LAYOUT_VARS) scan-spread-damaged SCAN_NETLIST=$(GRADE_LAYOUT)/kcbf_placed.v \
-	  SCAN_SPREAD_DIR=$(GRADE_DIR)/scan_spread_placed
-	$(MAKE) grade-equivalence
-	$(SIGNOFF) run signoff/kcbf125.toml --early $(GRADE_LAYOUT)/kcbf_placed.def --out $(BUILD)/signoff/kcbf125_early
+ci-layout: kcbfc-layout-checks
 
 clean:
 	rm -rf $(BUILD)/*
