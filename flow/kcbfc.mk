@@ -20,34 +20,34 @@ export CORE_AREA = 355.20 355.32 1884.48 1882.44
 # data pads, dac_clk and its four I/O supply pads; its core VSS pad moves to
 # the east end of the north edge and its core VDD pad to the east end of
 # the south edge, so that 19 pads leave 80 um of filler between them and no
-# supply pad abuts another pad. The bclk pad keeps its place in the west
-# order, which puts it at the height of the filter band.
-export PAD_ORDER_WEST  = adc_data[0:5] IOVDD IOVSS VSS bclk VDD adc_rev adc_data[6:11]
+# supply pad abuts another pad. On the west edge the bclk pad moves four
+# places north with its supply pads, to the height of the filter band.
+export PAD_ORDER_WEST  = adc_data[0:9] IOVDD IOVSS VSS bclk VDD adc_rev adc_data[10:11]
 export PAD_ORDER_EAST  = dac_data[0:2] IOVDD IOVSS dac_data[3:6] dac_clk \
                          dac_data[7:10] IOVSS IOVDD dac_data[11:13]
 export PAD_ORDER_NORTH = trig_capture trig_excite IOVDD ring_din[0:3] ring_fin VSS rclk VDD \
                          rclk_out ring_fout ring_dout[0:3] IOVSS VSS
 export PAD_ORDER_SOUTH = rst_n test_mode scan_en IOVDD scan_in[0:3] VSS VDD scan_out[0:3] IOVSS VDD
 
-# Macro rows as in the release, each pair against the core sides with one
-# channel in the middle: 158 um in the capture row, 123 um in the history
-# rows. The capture row's channel holds logic, since only the south pads'
-# few wires cross that row. The fit RAMs, 1,569 um side by side, are
-# stacked back to back against the west side: fit_ram[1] below with its
-# pins facing south into the fit band, fit_ram[0] 10 um above it with its
-# pins facing north into a 45 um strip along the top edge. Halos are 10 um
-# across a row and 25 um along it.
-export MACRO_PLACE_HALO    = 10 25
-export MACRO_ROW_FLUSH     = 1
-export MACRO_STACK_GAP     = 10
-export MACRO_STACK_STRIP   = 45
-export MACRO_OPEN_CHANNELS = 0
-
-export LANE_BAND_HEIGHT   = 110
-export FILTER_BAND_HEIGHT = 240
+# Only the capture RAMs (south edge, pins north) and two history RAMs
+# (north edge, pins south) stand in pairs. The other four macros stand in
+# one column 40 um off the west side, each pair back to back: the fit RAMs
+# above the capture RAMs (fit_ram[1] pins south, fit_ram[0] pins north),
+# then the offset RAM, pins south to the front end beside the ADC pads, and
+# the first history RAM, pins north into the filter band that the other
+# two history RAMs close from the north. A line across the core then
+# crosses at most one macro and leaves at least 704 um open, and the east
+# half is open from the capture RAMs to the filter band for the drive and
+# the DAC registers along the east pads. Heights are um above the core's
+# bottom edge. Halos are 10 um across a row and 25 um along it.
+export MACRO_PLACE_HALO  = 10 25
+export MACRO_SPOTS       = cap_ram[0]  west 0   north     cap_ram[1]  east 0   north \
+                           fit_ram[1]  west:40 545 south  fit_ram[0]  west:40 619 north \
+                           offset_ram  west:40 850 south  hist_ram[0] west:40 997 north \
+                           hist_ram[1] west top south     hist_ram[2] east top south
+export MACRO_GATE_BAND_Y = 1160 1365
 
 # The plan's figures that the placement check holds the layout to
-export PLAN_MACRO_FACING           = fit_ram_0 north
 export PLAN_FLOORPLAN_UTILIZATION  = 68 72
 export PLAN_PLACED_UTILIZATION_MAX = 74
 
@@ -74,15 +74,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/grade_route.tcl
 # shift hold at ring_din against the aim of 0.05 ns.
 export ROUTE_HOLD_MODES = shift func
 
-# Spare-cell groups: ECO 1's row plan at a 250 um pitch on this floorplan's
-# runs of rows, as scripts/spare_plan.py writes it from the floorplan DEF
-# (centres in um, runs of rows from south to north, segments from west to
-# east). The farthest point of a row lies 174.8 um from a centre, at 355 1300
-# (200 um allowed).
-export SPARE_GROUPS  = 31
-export SPARE_CENTRES = 1120 458   1120 664   483 820   738 820   992 820   1247 820 \
-                       1502 820   1757 820   1120 968   483 1181   738 1181   992 1181 \
-                       1247 1181   1502 1181   1757 1181   1120 1395   483 1580   738 1580 \
-                       992 1580   1247 1580   1502 1580   1757 1580   1272 1767   1517 1767 \
-                       1762 1767   483 1873   738 1873   992 1873   1247 1873   1502 1873 \
-                       1757 1873
+# Spare-cell groups: ECO 1's row plan on this floorplan's runs of rows
+# (the datasheet's table comes from scripts/spare_plan.py on the floorplan
+# DEF, which lays out the same plan). At the release's 250 um pitch the
+# filter band, 327 um high, gets one level of groups 255 um apart, which
+# leaves its corners 207 um from a group; at 230 um the groups stand
+# 218 um apart and no point of a row lies farther than 196 um.
+export SPARE_CENTRES = rows
+export SPARE_PITCH   = 230

@@ -100,10 +100,18 @@ namespace eval ::kcbf_spares {
     if {$measure ni {centroid centre}} {
       error "spare groups: SPARE_MEASURE is centroid or centre, not $measure"
     }
-    # A level with its own floorplan gives its table in SPARE_CENTRES and
-    # the number of groups in SPARE_GROUPS.
+    # A level with its own floorplan gives its table in SPARE_CENTRES, or
+    # 'rows' for the row plan itself, and the number of groups in
+    # SPARE_GROUPS.
     set centres [setting SPARE_CENTRES $centres]
-    set groups_planned [setting SPARE_GROUPS 30]
+    if {$centres eq "rows"} {
+      set centres {}
+      foreach {x y} [row_plan $block $pitch] {
+        lappend centres [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]
+      }
+      puts "spare groups: [expr {[llength $centres] / 2}] centres from the row plan"
+    }
+    set groups_planned [setting SPARE_GROUPS [expr {[llength $centres] / 2}]]
     if {[llength $centres] != 2 * $groups_planned} {
       error "spare groups: the table holds [expr {[llength $centres] / 2}] centres, not $groups_planned"
     }

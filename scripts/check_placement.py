@@ -280,9 +280,28 @@ def check_utilization(report, layout, masters, floorplan, settings):
                   "%.1f %% (at most %.0f %%)" % (value, placed_max))
 
 
-def find_macros(layout, masters):
+def macro_plan(settings):
+    """The release's rows, the level's MACRO_SPOTS, each a row of its own,
+    or its MACRO_ROWS with its side stack (MACRO_SIDE_STACK) as a row of its
+    own above the band that holds it."""
+    spots = settings.get("MACRO_SPOTS", "").split()
+    if spots:
+        return [([name_key(spots[k])], spots[k + 3]) for k in range(0, len(spots), 4)]
+    if "MACRO_ROWS" not in settings:
+        return MACRO_PLAN
+    plan = []
+    for spec in settings["MACRO_ROWS"].split("|"):
+        words = spec.split()
+        plan.append(([name_key(w) for w in words[:-1]], words[-1]))
+    stack = settings.get("MACRO_SIDE_STACK", "").split()
+    if stack:
+        plan.insert(int(stack[2]) + 1, ([name_key(stack[0]), name_key(stack[1])], "south"))
+    return plan
+
+
+def find_macros(layout, masters, plan):
     found = {}
-    for row, _ in MACRO_PLAN:
+    for row, _ in plan:
         for token in row:
             names = [n for n, c in layout.components.items()
                      if masters[c[0]].kind.startswith("BLOCK") and key_matches(token, n)]
@@ -295,7 +314,8 @@ def check_macros(report, layout, masters, halo_x, halo_y, settings):
     # PLAN_MACRO_FACING, as token and edge pairs.
     words = settings.get("PLAN_MACRO_FACING", "").split()
     facing_of = dict(zip(words[0::2], words[1::2]))
-    found = find_macros(layout, masters)
+    plan = macro_plan(settings)
+    found = find_macros(layout, masters, plan)
     missing = [t for t, names in found.items() if len(names) != 1]
     report.result(not missing, "macros found", "missing or ambiguous: %s" % missing if missing
                   else "%d macros" % len(found))
@@ -304,7 +324,7 @@ def check_macros(report, layout, masters, halo_x, halo_y, settings):
 
     wrong = []
     row_bottoms = []
-    for row, facing in MACRO_PLAN:
+    for row, facing in plan:
         bottoms = []
         for token in row:
             name = found[token][0]
