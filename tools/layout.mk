@@ -138,23 +138,16 @@ route: global-route
 
 # Hold is repaired once more on the extracted routes, in a session of its
 # own, and that database then stands as the routing stage's result. Where
-# the level's ROUTE_HOLD_MODES names shift, a session with the shift
-# constraints repairs that mode's hold first.
+# the level's ROUTE_HOLD_MODES names shift, the session holds both modes
+# and repairs hold in both; ROUTE_HOLD_ROUNDS caps the repair's rounds.
 ECO_SDC      ?= constraints/kcbf_func.sdc
 ROUTE_ECO_DB := $(LAYOUT_RESULTS)/5_4_route_eco.odb
-ROUTE_SHIFT_DB := $(LAYOUT_RESULTS)/5_4_0_route_shift.odb
-ROUTE_ECO_IN  = $(if $(filter shift,$(call CONFIG_VALUE,ROUTE_HOLD_MODES)),$(ROUTE_SHIFT_DB),$(LAYOUT_RESULTS)/5_3_fillcell.odb)
+ROUTE_ECO_MODES = $(if $(filter shift,$(call CONFIG_VALUE,ROUTE_HOLD_MODES)),ECO_SHIFT_SDC=$(SHIFT_SDC))
+ROUTE_ECO_ROUNDS = $(if $(call CONFIG_VALUE,ROUTE_HOLD_ROUNDS),ECO_ROUNDS=$(call CONFIG_VALUE,ROUTE_HOLD_ROUNDS))
 
-$(ROUTE_SHIFT_DB): $(LAYOUT_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl $(SHIFT_SDC)
-	ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_SDC=$(SHIFT_SDC) ECO_FILL=0 \
-	  ECO_HOLD_MARGIN=$(call CONFIG_VALUE,ROUTE_HOLD_MARGIN) \
-	  DONT_USE_CELLS='$(call CONFIG_VALUE,DONT_USE_CELLS)' \
-	  FILL_CELLS='$(call CONFIG_VALUE,FILL_CELLS)' \
-	  $(LAYOUT_ROUTER) flow/route_eco.tcl > $(LAYOUT_DIR)/route_shift.log 2>&1
-	grep -A1 "^routed hold" $(LAYOUT_DIR)/route_shift.log
-
-$(ROUTE_ECO_DB): $(ROUTE_ECO_IN) flow/route_eco.tcl flow/metal_fill.json $(ECO_SDC)
-	ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_SDC=$(ECO_SDC) \
+$(ROUTE_ECO_DB): $(LAYOUT_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/metal_fill.json $(ECO_SDC) \
+                 $(if $(ROUTE_ECO_MODES),$(SHIFT_SDC))
+	ECO_DB_IN=$< ECO_DB_OUT=$@ ECO_SDC=$(ECO_SDC) $(ROUTE_ECO_MODES) $(ROUTE_ECO_ROUNDS) \
 	  METAL_FILL_RULES=flow/metal_fill.json CORE_AREA='$(call CONFIG_VALUE,CORE_AREA)' \
 	  ECO_HOLD_MARGIN=$(call CONFIG_VALUE,ROUTE_HOLD_MARGIN) \
 	  DONT_USE_CELLS='$(call CONFIG_VALUE,DONT_USE_CELLS)' \
