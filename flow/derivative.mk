@@ -120,3 +120,12 @@ kcbfc-equivalence: $(KCBFC_DESIGN)
 
 kcbfc-early:
 	$(SIGNOFF) run signoff/kcbfc.toml --early $(KCBFC_PLACED_DEF) --out $(BUILD)/signoff/kcbfc_early
+
+# ---------------------------------------------------------------- pictures
+# The global route's congestion over the macros and rows, and the placed
+# and routed pictures are made by the layout targets.
+.PHONY: kcbfc-congestion-map
+
+kcbfc-congestion-map: kcbfc-grt
+	$(PYTHON) scripts/congestion_map.py $(KCBFC_LAYOUT)/def/5_1_grt.def \
+	  $(KCBFC_LAYOUT)/reports/ihp-sg13g2/kcbf/base/congestion.rpt --output $(KCBFC_LAYOUT)/congestion.png

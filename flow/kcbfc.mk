@@ -36,7 +36,7 @@ export PAD_ORDER_SOUTH = rst_n test_mode scan_en IOVDD scan_in[0:3] VSS VDD scan
 # then the offset RAM, pins south to the front end beside the ADC pads, and
 # the first history RAM, pins north into the filter band that the other
 # two history RAMs close from the north. A line across the core then
-# crosses at most one macro and leaves at least 704 um open, and the east
+# crosses at most one macro and leaves at least 695 um open, and the east
 # half is open from the capture RAMs to the filter band for the drive and
 # the DAC registers along the east pads. Heights are um above the core's
 # bottom edge. Halos are 10 um across a row and 25 um along it.
@@ -69,16 +69,17 @@ export SETUP_SLACK_MARGIN = 0.5
 # The spare-cell groups join after the tree.
 export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/grade_route.tcl
 
-# Hold is repaired on the extracted routes in both modes, shift first: the
+# Hold is repaired on the extracted routes in both modes at once: the
 # grade, which repaired only the functional mode there, kept 0.044 ns of
-# shift hold at ring_din against the aim of 0.05 ns.
-export ROUTE_HOLD_MODES = shift func
+# shift hold at ring_din against the aim of 0.05 ns. The repair stops after
+# two rounds, since its third round, which moves a few cells at a time,
+# stopped with an internal error of the router on this layout.
+export ROUTE_HOLD_MODES  = shift func
+export ROUTE_HOLD_ROUNDS = 2
 
 # Spare-cell groups: ECO 1's row plan on this floorplan's runs of rows
-# (the datasheet's table comes from scripts/spare_plan.py on the floorplan
-# DEF, which lays out the same plan). At the release's 250 um pitch the
-# filter band, 327 um high, gets one level of groups 255 um apart, which
-# leaves its corners 207 um from a group; at 230 um the groups stand
-# 218 um apart and no point of a row lies farther than 196 um.
+# (scripts/spare_plan.py lists the same centres from the floorplan DEF).
+# At a 230 um pitch that gives 32 groups and no point of a row farther
+# than 178 um from one; the release's 250 um gives 29 and 184 um.
 export SPARE_CENTRES = rows
 export SPARE_PITCH   = 230

@@ -11,11 +11,9 @@
 # goes into the database, so that every later check reads the same metal
 # as the GDS.
 #
-# A level whose route stage repairs hold in both modes runs this script
-# first with the shift constraints and ECO_FILL = 0, which leaves the rows
-# filled and adds no metal fill, and then with the functional ones. Hold
-# buffers of the second run only add delay, so they take no hold slack
-# from the first run's mode.
+# Where ECO_SHIFT_SDC names the shift constraints, the session holds both
+# modes, each at both corners, and repairs hold in both at once.
+# ECO_ROUNDS caps the repair's rounds.
 
 set platform $::env(PLATFORM_DIR)
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -36,8 +34,27 @@ foreach {corner cells pads sram_corner} {
 read_db $::env(ECO_DB_IN)
 
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+if {[info exists ::env(ECO_SHIFT_SDC)]} {
+  read_sdc -mode func $::env(ECO_SDC)
+  read_sdc -mode shift $::env(ECO_SHIFT_SDC)
+  foreach {corner cells pads sram_corner} {
+    slow sg13g2_stdcell_slow_1p08V_125C sg13g2_io_slow_1p08V_3p0V_125C slow_1p08V_125C
+    fast sg13g2_stdcell_fast_1p32V_m40C sg13g2_io_fast_1p32V_3p6V_m40C fast_1p32V_m55C
+  } {
+    set libraries [list $platform/lib/$cells.lib $platform/lib/$pads.lib]
+    foreach master $masters {
+      lappend libraries $sram/${master}_$sram_corner.lib
+    }
+    define_scene shift_$corner -mode shift -liberty $libraries
+  }
+  set_mode shift
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 
@@ -47,10 +64,10 @@ puts "routed hold, before repair:"
 report_worst_slack -min -digits 3
 report_checks -path_delay min -group_path_count 5 -format end
 
-set metal_fill [expr {![info exists ::env(ECO_FILL)] || $::env(ECO_FILL)}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? [list -rounds $::env(ECO_ROUNDS)] : {}}]
 
 remove_fillers
-repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules]
+repair_routed_timing -hold_margin $::env(ECO_HOLD_MARGIN) -extract_args [list -ext_model_file $rules] {*}$rounds
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
@@ -60,21 +77,23 @@ puts "routed hold, after repair:"
 report_worst_slack -min -digits 3
 report_worst_slack -max -digits 3
 report_checks -path_delay min -group_path_count 5 -format end
+if {[info exists ::env(ECO_SHIFT_SDC)]} {
+  foreach scene {slow fast shift_slow shift_fast} {
+    puts "routed hold in scene $scene:"
+    report_checks -path_delay min -scenes $scene -group_path_count 1 -format slack_only
+  }
+}
 
 # ---------------------------------------------------------------- metal fill
 # Squares of 2.0, 1.4 and 1.0 um, 0.43 um from wires, pins, obstructions
 # and each other (the kit asks 0.42 um). The kit's own fill keeps 3.1 um
 # from every wire, which left 800 um windows over the logic bands under
 # the 25 % density minimum.
-if {$metal_fill} {
-  density_fill -rules $::env(METAL_FILL_RULES) -area $::env(CORE_AREA)
-  set counts [dict create]
-  foreach fill [[ord::get_db_block] getFills] {
-    dict incr counts [[$fill getTechLayer] getName]
-  }
-  puts "metal fill: $counts"
-} else {
-  puts "metal fill: left to the next run"
+density_fill -rules $::env(METAL_FILL_RULES) -area $::env(CORE_AREA)
+set counts [dict create]
+foreach fill [[ord::get_db_block] getFills] {
+  dict incr counts [[$fill getTechLayer] getName]
 }
+puts "metal fill: $counts"
 
 write_db $::env(ECO_DB_OUT)
