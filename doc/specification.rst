@@ -1003,3 +1003,251 @@ In scan shift the tester drives the ADC pins 2.0 to 10.0 ns after the
 bclk edge, as the ADC does in operation. A release 1.2 test program,
 which drives them at the edge, misses hold at the sample registers of the
 grade. The other scan budgets are those of the interface document.
+
+14. The compact derivative
+==========================
+
+14.1 Function and limits
+------------------------
+
+The compact derivative is release 1.2 on a smaller die, for a shuttle
+priced by area. Its function, RTL and clocks are release 1.2's: the
+release sources with both ECO patches, synthesized afresh at 100 MHz
+into 38,251 cells with 4,213 registers. ``FB_TRIP`` is then an ordinary
+scan flop on the chains, so the note on the untested flop in 8.1 does not
+apply, and ``REVISION`` reads 1.2; the part marking tells the parts apart.
+Its level is ``kcbfc``, whose limits are those of the release at 100 MHz
+with a die of at most 5,017,600 um2. No target of section 1.1 is relaxed.
+The port list is release 1.2's, while the outline, the pad order and the
+pins move.
+
+14.2 Outline
+------------
+
+The pad ring keeps the release's 355 um on each side (11.1). A die of
+2,240 um square, 5,017,600 um2, therefore leaves a core of 1,529.28 by
+1,527.12 um on the site and row grid, 2.335 mm2 against the release's
+2.918 mm2. The cells of the fresh synthesis with scan flops and ADC delay
+lines take 0.618 mm2 and the macros 1.014 mm2, so the starting
+utilization is 69.9 %, where the release started at 56 %. The
+requirements set 56 %; the derivative's limit asks for the smaller die,
+and ``signoff/pending`` lists that difference.
+
+Between the corner cells each pad row is 2,240 - 2 x (70 + 70 + 180) =
+1,600 um long, room for 20 pads of 80 um. The release's east edge holds
+21 pads.
+
+14.3 Pad order
+--------------
+
+The interfaces keep their edges. The east edge keeps the 14 DAC data
+pads, ``dac_clk`` and its two I/O supply pairs, 19 pads with 80 um of
+filler between them. Its core supply pads move to the east ends of the
+north edge (``u_pad_vss_east``) and the south edge (``u_pad_vdd_east``),
+so that, as in the releases, no pad stands without filler beside it.
+With 20 pads the east row would be full. On the west edge the bclk pad
+moves four places north, with the supply pads beside it, to the height
+of the filter band (14.4).
+
+=====  ==========================================================================
+Edge   Pads
+=====  ==========================================================================
+West   adc_data[0:9] IOVDD IOVSS VSS bclk VDD adc_rev adc_data[10:11]
+East   dac_data[0:2] IOVDD IOVSS dac_data[3:6] dac_clk dac_data[7:10] IOVSS IOVDD
+       dac_data[11:13]
+North  trig_capture trig_excite IOVDD ring_din[0:3] ring_fin VSS rclk VDD
+       rclk_out ring_fout ring_dout[0:3] IOVSS VSS
+South  rst_n test_mode scan_en IOVDD scan_in[0:3] VSS VDD scan_out[0:3] IOVSS VDD
+=====  ==========================================================================
+
+The move is safe for both supplies. Each core rail keeps four pads, which
+feed the core ring at four points; the east half of the ring is fed from
+the pads at its north-east and south-east corners, about 770 um from the
+middle of the east side along the 10 um TopMetal1 and TopMetal2 ring. The
+core of release 1.2 took about 40 mW (90.1 mW in all, 50.4 mW of it in
+the pads) and dropped 2.9 mV, 0.24 % of the supply, with its east pads in
+place. The derivative's logic and macros are the same, and its drop is
+expected under 0.5 %, against the limit of 3 % on each rail. The I/O
+supply is unchanged: the east edge keeps the release's two IOVDD and two
+IOVSS pads for its 15 outputs, each of which drives 10 pF at up to
+100 MHz (3.3 mA on average at 3.3 V for ``dac_clk``, at most as much for
+a data bit), and the I/O ring joins all ten I/O supply pads through the
+fillers.
+
+14.4 Macros and logic regions
+-----------------------------
+
+The macros keep their orientation rule (11.2): pins face the logic that
+uses them. In the release, pairs of macros side by side across the core
+left 302 um open in each row, and every wire between the bands used those
+openings. In the derivative two 256x32 macros side by side take 1,406 um
+of the 1,529 um core, which leaves 123 um, and the two fit RAMs do not fit
+side by side (1,569 um). Three trial floorplans with rows (run 22,
+trials a to c) carried 726 to 1,411 nets across a row of 256x32 macros
+and global routing overflowed by 1,176 to 3,615 tracks in those 123 um
+openings and in the margins beside the core. The derivative therefore
+keeps pairs only on the south and north edges, where no logic lies
+beyond them, and stands the other four macros in one column on the west,
+each pair back to back, so that a line across the core crosses one macro
+at most.
+
+=================  ====================  ================  ===========  ==========
+Macro              Place                 y, um (bottom)    Pins face    Height
+=================  ====================  ================  ===========  ==========
+``u_cap_ram[0]``   south edge, west      355.32            north        385.37
+``u_cap_ram[1]``   south edge, east      355.32            north        385.37
+``u_fit_ram[1]``   west column           899.64            south        64.36
+``u_fit_ram[0]``   west column           975.24            north        64.36
+``u_offset_ram``   west column           1,205.82          south        136.97
+``u_hist_ram[0]``  west column           1,353.24          north        136.97
+``u_hist_ram[1]``  north edge, west      1,742.58          south        136.97
+``u_hist_ram[2]``  north edge, east      1,742.58          south        136.97
+=================  ====================  ================  ===========  ==========
+
+The column stands 40 um off the west side of the core, which leaves the
+ADC lines and the wires along the west pads a passage beside it. A line
+across the fit RAMs leaves 695 um open east of them and one across the
+offset and history RAMs 777 um. The east half of the core is open from
+the capture RAMs to the north edge, for the drive, its DAC registers
+along the east pads and the filter.
+
+The data flow decides the regions. The ADC enters on the west, and the
+front end lies between the fit RAMs and the offset RAM, whose pins face
+it, beside ADC pads 0 to 9. The filter and drive lie in the band that
+``u_hist_ram[0]`` closes from the south and ``u_hist_ram[1:2]`` from the
+north, and spread east of the column, where the DAC registers stand by
+their pads. The transform, the lanes and the capture lie above the
+capture RAMs, whose pins face them, and the fit lies beside its RAMs
+next to the transform that feeds its envelopes. The register file and
+the ring interface lie in the upper east, near the north pads.
+
+Halos are 10 um across a row and 25 um along it: the release's 40 um
+halos on the six pin and facing edges of the west column would take
+240 um of its height, 90 um more, and the open side of the column
+replaces the release's channels. The channels between the edge pairs,
+138 um at the south and 103 um at the north, carry soft placement
+blockages, since the capture row's channel, open to logic in trial g,
+filled with fit logic that could leave it only by its mouth. The three
+clock gates stand at the core centre, 20 um above the filter band's
+lower edge on the west.
+
+The heights of the west column add up to the core's 1,527.12 um as
+below, halos included.
+
+=========================================  =========
+Part                                       um
+=========================================  =========
+``u_cap_ram[0]`` and halo                  410.37
+Rows for the capture and lanes             109.0
+``u_fit_ram[1:0]``, gap and halos          190.0
+Rows for the front end and fit             116.2
+``u_offset_ram``, ``u_hist_ram[0]``, gap   334.4
+and halos
+Filter band                                202.4
+``u_hist_ram[1]`` and halo                 161.97
+Above ``u_hist_ram[1]``                    2.89
+=========================================  =========
+
+At global route in trial i, 0.647 mm2 of cells stand on 1.126 mm2 of
+rows, 57.5 %, and every region between macro edges taller than 20 um is
+55 to 63 % full. The routed filter band of release 1.2 was 58 % full.
+
+14.5 Power grid
+---------------
+
+The grid is the release's (12.1), re-derived for the smaller core. The
+core ring is 10 um wide on TopMetal1 and TopMetal2, 4 um outside the
+core, with 5 um between VDD and VSS, which keeps TopMetal2's 5 um spacing
+beside lines wider than 5 um. VDD and VSS stripes of 8 um alternate, each
+net at a 100 um pitch from 50 um inside the core edge, which gives 30
+vertical TopMetal1 and 30 horizontal TopMetal2 stripes, 42 um apart.
+Metal1 rails join TopMetal1, and 2 um Metal5 straps at a 20 um pitch cross
+every macro and join TopMetal1. The core takes about 33 mA on each rail
+at the typical corner, fed at four pads a rail; the sign-off's static
+analysis gives the drop.
+
+14.6 Clock tree and converter lines
+-----------------------------------
+
+bclk enters at the west pad, centred 1,512 um above the die's south edge,
+and its trunk runs 45 um to the core edge, 23 um north and 750 um east to
+the three gates at (1,115, 1,535) um, about 820 um in all. At the
+release's 450 um spacing that is two trunk buffers. The insertion budget
+is the release's, 0.2 ns of pad, 0.6 ns of trunk, 0.3 ns of gate and 1.5
+to 2 ns of tree within the 3.5 ns from the bclk pad to every sink, and
+the skew limits are those of 1.1. The trees below the gates keep the
+release's fanout of 8 and 400 um buffer spacing, and the constraints
+plan 3.5 ns of insertion and 9.7 ns to the ``dac_clk`` pin until the
+tree is built.
+
+The bclk reset leaves its synchronizer through the grade's tree (13.2),
+clustered within the bands between macro edges, to its 1,959 register
+resets.
+
+The converter lines are the release's. Each ADC pin runs through four
+``dlygate4sd3`` to its sample register, and line and register stand in
+one row by the pad. The ``dac_clk`` line is the RTL's two ``dlygate4sd3``
+and ``buf_4`` after the inverter, and each DAC register stands at its
+pad's core pin. At global route in trial i the ADC window kept 2.10 ns of
+setup and 2.17 ns of hold, and the DAC window 1.54 ns and 1.09 ns, the
+least over the three corners, against 1.0 ns each side.
+
+14.7 Scan
+---------
+
+The four chains hold the 4,213 flops, ``FB_TRIP`` among them, as 1,053,
+1,053, 1,053 and 1,054, and a shift takes 1,054 cycles. A chain is
+ordered by clock domain, with a lockup latch where it passes from one
+clock tree to another, as in 8.1.
+
+14.8 Spare-cell groups
+----------------------
+
+The groups are those of 11.4, placed by ECO 1's row plan on the
+derivative's runs of rows at a pitch of 230 um. On the floorplan of trial
+i that gives 32 groups, 448 cells and about 6,560 um2, with no point of a
+row farther than 178.4 um from a group, against the 200 um allowed. At
+the release's 250 um it gives 29 groups and 184.3 um; the 230 um pitch was
+chosen for trial c, whose filter band left 207 um at 250 um, and is kept
+for the margin. ``scripts/spare_plan.py`` lists the centres for a
+floorplan DEF. The layout places the groups after the clock tree.
+
+14.9 Hold
+---------
+
+Hold is repaired at the tree stage in the functional mode with a 0.1 ns
+margin, then in a session of its own under the shift constraints, and
+once more on the extracted routes. Unlike the releases, that last repair
+holds both modes at both corners in one session, with a 0.08 ns margin,
+so that shift hold at ``ring_din`` and at the ADC pins is not left to the
+tree stage's estimate. The ECO stage of the closure repairs hold in both
+modes as well.
+
+14.10 Expected slack
+--------------------
+
+The derivative aims at +0.5 ns of setup (5 % of the bclk period) and
++0.05 ns of hold on every path group. The table gives the worst slack of
+each clock and path group at global route in trial i, at the slow corner
+for setup and the fast corner for hold, and the converter windows as the
+least over the three corners. In the releases setup read better after
+extraction than at global route, so sign-off is expected to keep every
+setup figure over +1.0 ns, and the route stage's repair to lift every
+hold figure to +0.05 ns or more in both modes.
+
+====================================  ==========  ==========
+Group                                 Setup       Hold
+====================================  ==========  ==========
+bclk, worst path (filter taps)        +1.534      +0.101
+hclk                                  +1.985      +0.107
+qclk                                  +4.426      +0.126
+Filter products                       +1.859      +0.173
+Filter adder tree                     +1.874      +0.141
+Drive multiplier                      +1.848      +0.164
+SRAM read into output registers       +3.224      +1.756
+Register inputs of the SRAMs          +6.648      +0.101
+DAC registers to the DAC pins         +1.536      +1.090
+ADC pins into the sample registers    +2.097      +2.166
+bclk reset, recovery and removal      +6.721      +0.465
+Scan shift, bclk                      +7.741      +0.101
+====================================  ==========  ==========
