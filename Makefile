@@ -545,8 +545,13 @@ grade-signoff: grade-design
 	$(MAKE) -k grade-checks || status=1; \
 	exit $$status
 
+# The grade's placed design is checked here as it was in CI while the
+# grade was the level under work.
+GRADE_LAYOUT_VARS = KCBF_GRADE=125 $(GRADE_VARS)
+
 grade-checks: grade-design
 	$(MAKE) -k $(GRADE_CHECK_VARS) own-checks own-checks-damaged
+	$(MAKE) -k $(GRADE_LAYOUT_VARS) check-flow check-placement check-placement-damaged
 	$(MAKE) $(GRADE_CHECK_VARS) scan-spread-damaged SCAN_SPREAD_DIR=$(GRADE_DIR)/scan_spread_damaged
 	$(MAKE) -k grade-converter-pins grade-converter-pins-damaged grade-spares grade-spares-damaged \
 	  grade-reset-tree-damaged four-state-bench four-state-bench-damaged

@@ -219,3 +219,53 @@ G9     The ADC pins' scan budget of 2.0 ns contradicts  low       The grade's in
        "interface budgets unchanged"; a release 1.2               pins this exception in its scan row, and the     ADC inputs with the new budget
        test program would miss hold on the grade.                 plan says so.
 =====  ===============================================  ========  ===============================================  ================================
+
+7. Findings of the derivative plan review
+=========================================
+
+The plan of the compact derivative (datasheet, section 14) was reviewed
+against the requirements and the datasheet by a reviewer with no part in
+it, who worked these cases through it with the kit's macro and pad
+dimensions: the outline, pad rows and pad counts, the macro places and
+the column's heights, the openings beside the west column, the moved
+supply pads and the I/O supply per DAC output, the clock trunk and the
+insertion budget, the converter windows, scan balance, the spare groups'
+reach and the hold repair in both modes. The outline, the pad counts, the
+macro places, the openings, the power grid, the insertion budget, scan
+and the hold plan held. The plan now carries each fix below.
+
+=====  ===============================================  ========  ===============================================  ================================
+No.    Failing case                                     Severity  Fix                                              Covered by
+=====  ===============================================  ========  ===============================================  ================================
+C1     The starting utilization is 69.9 %, the          high      None in the layout: the die is the limit's, and  ``signoff/pending`` row
+       requirements' is 56 %. At 56 % the cells and               the plan (14.2) and ``signoff/pending`` state    ``kcbfc:goals:die_area_um2``;
+       macros need a die of at least 2,417 um,                    the difference with the requirements, which      the placement check holds the
+       over the derivative's limit of 2,240 um, so                the customer must settle.                        plan's 68 to 72 % (CI)
+       the two cannot both hold.
+C2     Nine ADC pads and five DAC data pads face a      high      The plan states which lines and registers        the sign-off's slack of every
+       macro or the 30 um passage beside the fit                  stand in the nearest free row, and the window    converter pin at three corners
+       RAMs, so their lines and registers cannot                  at global route with those places (2.10 and      (run 23); the ADC margin pin by
+       stand in one row by the pad, and the ADC and               2.17 ns at the ADC, 1.54 and 1.09 ns at the      pin on the sign-off's
+       DAC windows of the plan assumed they did.                  DAC); insetting the edge pairs by 45 um is       extraction in the closure
+                                                                  left to the closure, should a pin's margin
+                                                                  fall short.
+C3     The trunk is given "the release's 450 um         low       Stated as the flow's 450 um limit, two buffers   ``clock trunk site`` lines of
+       spacing", which 12.2 does not give (three                  about 410 um apart, and the gates on the core's  the floorplan log; the clock
+       buffers about 310 um apart), and the gates                 vertical centre line 20 um into the filter       check on the routed layout
+       are 416 um north of the core centre.                       band.
+C4     The east side of the ring has one pad of each    low       Feeds stated by rail, with the far end about     the sign-off's static IR drop
+       rail, VSS at the north-east and VDD at the                 1,530 um from that rail's east pad and 680 um    on each rail (run 23)
+       south-east, not both at both corners.                      from its pad on the adjoining edge.
+C5     The bound of 11.4 taken segment by segment       low       The reach is stated with the neighbouring        the flow's measurement of every
+       gives 211 um beside the offset and history                 runs' groups (178.4 um), and every register is   register at the spare step and
+       RAMs, over 200 um, and the plan dropped the                measured after the groups are placed; the flow   ``check_spares.py`` on the
+       measurement of every register.                             stops on one over 200 um.                        routed layout
+C6     The height table sums to 1,527.23 um, not        low       Table given to two decimals from the macro       the placement check's macro
+       1,527.12, from rounded rows.                               places. The halo figure (90 um) counts the six   places and halos (CI)
+                                                                  pin edges in the column's height, which the
+                                                                  plan now names.
+C7     The density of 57.5 % counts the two             low       Density stated over the placeable rows too       ``scripts/band_density.py`` on
+       soft-blocked channels, and the north pads                  (61.5 %), and the north pads' path through the   the global route of each trial
+       but ``rclk`` face the north history RAMs,                  north channel and beside the RAMs' outer ends    (run 22)
+       not an open edge.                                          stated.
+=====  ===============================================  ========  ===============================================  ================================

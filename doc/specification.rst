@@ -1029,9 +1029,12 @@ The pad ring keeps the release's 355 um on each side (11.1). A die of
 1,527.12 um on the site and row grid, 2.335 mm2 against the release's
 2.918 mm2. The cells of the fresh synthesis with scan flops and ADC delay
 lines take 0.618 mm2 and the macros 1.014 mm2, so the starting
-utilization is 69.9 %, where the release started at 56 %. The
-requirements set 56 %; the derivative's limit asks for the smaller die,
-and ``signoff/pending`` lists that difference.
+utilization is 69.9 %, where the release started at 56 %. The two cannot
+both hold: at the requirements' 56 % the same cells and macros need a
+core of 2.914 mm2, 1,707 um square, and a die of at least 2,417 um, over
+the derivative's limit. The derivative is laid out at the limit's die,
+and ``signoff/pending`` lists the difference with the requirements until
+the customer settles it.
 
 Between the corner cells each pad row is 2,240 - 2 x (70 + 70 + 180) =
 1,600 um long, room for 20 pads of 80 um. The release's east edge holds
@@ -1061,13 +1064,17 @@ South  rst_n test_mode scan_en IOVDD scan_in[0:3] VSS VDD scan_out[0:3] IOVSS VD
 =====  ==========================================================================
 
 The move is safe for both supplies. Each core rail keeps four pads, which
-feed the core ring at four points; the east half of the ring is fed from
-the pads at its north-east and south-east corners, about 770 um from the
-middle of the east side along the 10 um TopMetal1 and TopMetal2 ring. The
-core of release 1.2 took about 40 mW (90.1 mW in all, 50.4 mW of it in
-the pads) and dropped 2.9 mV, 0.24 % of the supply, with its east pads in
-place. The derivative's logic and macros are the same, and its drop is
-expected under 0.5 %, against the limit of 3 % on each rail. The I/O
+feed the core ring at four points. The east side of the ring now has one
+pad of each rail at one end: VSS at the north-east corner and VDD at the
+south-east corner. The far end of the east side is then about 1,530 um
+along the 10 um TopMetal1 and TopMetal2 ring from that rail's east pad and
+about 680 um from its pad on the adjoining edge, and the mesh of 14.5
+feeds the core between them. The core of release 1.2 took about 40 mW
+(90.1 mW in all, 50.4 mW of it in the pads) and dropped 2.9 mV, 0.24 % of
+the supply, with its east pads in place. The derivative's logic and
+macros are the same, and its drop is expected under 0.5 %, against the
+limit of 3 % on each rail; the sign-off's static analysis of the trial
+route gives the figure (run 23). The I/O
 supply is unchanged: the east edge keeps the release's two IOVDD and two
 IOVSS pads for its 15 outputs, each of which drives 10 pF at up to
 100 MHz (3.3 mA on average at 3.3 V for ``dac_clk``, at most as much for
@@ -1108,12 +1115,12 @@ The column stands 40 um off the west side of the core, which leaves the
 ADC lines and the wires along the west pads a passage beside it. A line
 across the fit RAMs leaves 695 um open east of them and one across the
 offset and history RAMs 777 um. The east half of the core is open from
-the capture RAMs to the north edge, for the drive, its DAC registers
-along the east pads and the filter.
+the capture RAMs to the north history RAM, for the drive, its DAC
+registers along the east pads and the filter.
 
 The data flow decides the regions. The ADC enters on the west, and the
 front end lies between the fit RAMs and the offset RAM, whose pins face
-it, beside ADC pads 0 to 9. The filter and drive lie in the band that
+it, beside ADC pads 8 and 9 and within 700 um of the other west pads. The filter and drive lie in the band that
 ``u_hist_ram[0]`` closes from the south and ``u_hist_ram[1:2]`` from the
 north, and spread east of the column, where the DAC registers stand by
 their pads. The transform, the lanes and the capture lie above the
@@ -1121,15 +1128,18 @@ capture RAMs, whose pins face them, and the fit lies beside its RAMs
 next to the transform that feeds its envelopes. The register file and
 the ring interface lie in the upper east, near the north pads.
 
-Halos are 10 um across a row and 25 um along it: the release's 40 um
-halos on the six pin and facing edges of the west column would take
-240 um of its height, 90 um more, and the open side of the column
-replaces the release's channels. The channels between the edge pairs,
+Halos are 10 um across a row and 25 um along it. The release's 40 um
+halos on the six pin edges in the west column's height (the top of
+``u_cap_ram[0]``, both edges of each back-to-back pair facing out, and the
+bottom of ``u_hist_ram[1]``) would take 240 um, 90 um more, and the open
+side of the column replaces the release's channels. The channels between the edge pairs,
 138 um at the south and 103 um at the north, carry soft placement
 blockages, since the capture row's channel, open to logic in trial g,
-filled with fit logic that could leave it only by its mouth. The three
-clock gates stand at the core centre, 20 um above the filter band's
-lower edge on the west.
+filled with fit logic that could leave it only by its mouth. The north
+signal pads but ``rclk`` face the north history RAMs, so the ring and
+trigger wires reach the logic through the north channel or beside the
+RAMs' outer ends. The three clock gates stand on the core's vertical
+centre line, 20 um above the filter band's lower edge on the west.
 
 The heights of the west column add up to the core's 1,527.12 um as
 below, halos included.
@@ -1138,19 +1148,20 @@ below, halos included.
 Part                                       um
 =========================================  =========
 ``u_cap_ram[0]`` and halo                  410.37
-Rows for the capture and lanes             109.0
-``u_fit_ram[1:0]``, gap and halos          190.0
-Rows for the front end and fit             116.2
-``u_offset_ram``, ``u_hist_ram[0]``, gap   334.4
+Rows for the capture and lanes             108.95
+``u_fit_ram[1:0]``, gap and halos          189.96
+Rows for the front end and fit             116.22
+``u_offset_ram``, ``u_hist_ram[0]``, gap   334.39
 and halos
-Filter band                                202.4
+Filter band                                202.37
 ``u_hist_ram[1]`` and halo                 161.97
 Above ``u_hist_ram[1]``                    2.89
 =========================================  =========
 
 At global route in trial i, 0.647 mm2 of cells stand on 1.126 mm2 of
-rows, 57.5 %, and every region between macro edges taller than 20 um is
-55 to 63 % full. The routed filter band of release 1.2 was 58 % full.
+rows, 57.5 %, or 61.5 % of the 1.052 mm2 outside the two soft-blocked
+channels, and every other region between macro edges taller than 20 um
+is 55 to 63 % full. The routed filter band of release 1.2 was 58 % full.
 
 14.5 Power grid
 ---------------
@@ -1170,9 +1181,11 @@ analysis gives the drop.
 -----------------------------------
 
 bclk enters at the west pad, centred 1,512 um above the die's south edge,
-and its trunk runs 45 um to the core edge, 23 um north and 750 um east to
-the three gates at (1,115, 1,535) um, about 820 um in all. At the
-release's 450 um spacing that is two trunk buffers. The insertion budget
+and its trunk runs 45 um to the core edge, about 25 um north and 750 um
+east to the three gates at (1,115, 1,535) um, about 820 um in all. The
+flow's limit of 450 um between trunk buffers, which gave the release
+three buffers about 310 um apart, gives two here: one halfway, about
+410 um from the pad, and one beside the gates. The insertion budget
 is the release's, 0.2 ns of pad, 0.6 ns of trunk, 0.3 ns of gate and 1.5
 to 2 ns of tree within the 3.5 ns from the bclk pad to every sink, and
 the skew limits are those of 1.1. The trees below the gates keep the
@@ -1185,12 +1198,19 @@ clustered within the bands between macro edges, to its 1,959 register
 resets.
 
 The converter lines are the release's. Each ADC pin runs through four
-``dlygate4sd3`` to its sample register, and line and register stand in
-one row by the pad. The ``dac_clk`` line is the RTL's two ``dlygate4sd3``
-and ``buf_4`` after the inverter, and each DAC register stands at its
-pad's core pin. At global route in trial i the ADC window kept 2.10 ns of
-setup and 2.17 ns of hold, and the DAC window 1.54 ns and 1.09 ns, the
-least over the three corners, against 1.0 ns each side.
+``dlygate4sd3`` to its sample register, and line and register are placed
+in one row by the pad, or in the nearest free row where the pad faces a
+macro: ``adc_data[0:4]`` above ``u_cap_ram[0]``, ``adc_data[6:7]`` beside
+the fit RAMs and ``adc_data[10:11]`` below ``u_hist_ram[1]``. The
+``dac_clk`` line is the RTL's two ``dlygate4sd3`` and ``buf_4`` after the
+inverter, and each DAC register is placed at its pad's core pin or, for
+``dac_data[0:2]`` and ``dac_data[12:13]``, in the nearest free row. At
+global route in trial i, with those places, the ADC window kept 2.10 ns
+of setup and 2.17 ns of hold, the least over its 13 pins and three
+corners, against the 1.0 ns each side of 1.1; the DAC pins kept 1.54 ns
+of setup and 1.09 ns of hold over their budgets. The sign-off's slack
+check judges every pin at every corner, and the ADC margin is checked pin
+by pin on the sign-off's extraction.
 
 14.7 Scan
 ---------
@@ -1205,12 +1225,18 @@ clock tree to another, as in 8.1.
 
 The groups are those of 11.4, placed by ECO 1's row plan on the
 derivative's runs of rows at a pitch of 230 um. On the floorplan of trial
-i that gives 32 groups, 448 cells and about 6,560 um2, with no point of a
-row farther than 178.4 um from a group, against the 200 um allowed. At
-the release's 250 um it gives 29 groups and 184.3 um; the 230 um pitch was
-chosen for trial c, whose filter band left 207 um at 250 um, and is kept
-for the margin. ``scripts/spare_plan.py`` lists the centres for a
-floorplan DEF. The layout places the groups after the clock tree.
+i that gives 32 groups, 448 cells and about 6,560 um2. The bound of 11.4
+taken segment by segment does not hold here: the 776 by 334 um segment
+east of the offset and history RAMs gets three groups 259 um apart, and
+its corners lie 211 um from them. Counting the groups of the neighbouring
+runs, no point of a row lies farther than 178.4 um from a group, against
+the 200 um allowed; at the release's 250 um the plan gives 29 groups and
+184.3 um. The 230 um pitch was chosen for trial c, whose filter band left
+207 um at 250 um, and is kept for the margin. ``scripts/spare_plan.py``
+lists the centres for a floorplan DEF. The layout places the groups after
+the clock tree and then measures every register against the nearest
+group's cells, as 11.4 asks, and stops on one farther than 200 um; in
+trial i the farthest register lay 172.7 um from a group.
 
 14.9 Hold
 ---------
