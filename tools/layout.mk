@@ -191,7 +191,8 @@ finish: route $(SEAL_GDS_FILE)
 # The core's Metal2 to Metal5 fill is in the routed database. The kit's
 # script fills the other layers and the pad ring; its Activ and GatPoly step
 # runs for half an hour here and fills over the cells, so that step is left
-# out and device_fill.py fills those layers off the cells.
+# out and device_fill.py fills those layers off the cells, with the level's
+# DEVICE_FILL_ARGS.
 METAL_FILL_GDS   = $(LAYOUT_DIR)/metal_fill.gds
 CLIPPED_FILL_GDS = $(LAYOUT_DIR)/metal_fill_clipped.gds
 
@@ -203,7 +204,7 @@ $(FINAL_GDS): $(LAYOUT_RESULTS)/6_final.gds flow/device_fill.py flow/kit_fill_cl
 	  || { cat $(LAYOUT_DIR)/kit_fill_clip.log; exit 1; }
 	cat $(LAYOUT_DIR)/kit_fill_clip.log
 	klayout -zz -r flow/device_fill.py -rd input_gds=$(CLIPPED_FILL_GDS) -rd output_gds=$@ \
-	  > $(LAYOUT_DIR)/device_fill.log 2>&1
+	  $(call CONFIG_VALUE,DEVICE_FILL_ARGS) > $(LAYOUT_DIR)/device_fill.log 2>&1
 	tail -3 $(LAYOUT_DIR)/device_fill.log
 
 redo-floorplan:
