@@ -44,6 +44,7 @@ except NameError:
 
 activ_target = float(globals().get("activ_target", 0.36))
 gatpoly_target = float(globals().get("gatpoly_target", 0.157))
+ACTIV_SPACE = float(globals().get("activ_space", ACTIV_SPACE))
 
 layout = db.Layout()
 layout.read(input_file)

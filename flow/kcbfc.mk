@@ -77,6 +77,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(LAYOUT_FLOW_DIR)/grade_route.tcl
 export ROUTE_HOLD_MODES  = shift func
 export ROUTE_HOLD_ROUNDS = 2
 
+# Activ and GatPoly fill: the smaller die leaves 0.841 mm2 free of cells
+# for it, and at the release's settings GatPoly reached 14.64 % of the die
+# against the kit's 15 % (run 23). Activ squares at the kit's least space
+# of 0.42 um take fewer tiles, so that a GatPoly target of 17.5 % gets the
+# rest: 35.17 % Activ and 15.29 % GatPoly on the trial route.
+export DEVICE_FILL_ARGS = -rd gatpoly_target=0.175 -rd activ_space=0.42
+
 # Spare-cell groups: ECO 1's row plan on this floorplan's runs of rows
 # (scripts/spare_plan.py lists the same centres from the floorplan DEF).
 # At a 230 um pitch that gives 32 groups and no point of a row farther
