@@ -95,3 +95,97 @@ The congestion maps of every trial are ``runs/kcbfc_congestion_a.png`` to
 global route's DEF and the router's congestion report: macros grey, rows
 dark, each edge over its adjusted capacity yellow, orange from 5 tracks
 and red from 10). ``runs/kcbfc_placed.png`` is trial i's placement.
+
+3. Trial route (run 23)
+=======================
+
+``make kcbfc-route`` took trial i's floorplan through placement, which
+came out byte for byte as in run 22, the tree, global and detailed
+routing, the route stage's hold repair in both modes, fill and the GDS,
+in 9 minutes 42 seconds at eight threads. The detailed router ended with no violation
+and no antenna fault. The hold repair on the extracted routes first ran
+as two sessions of the router, shift and then functional; the second
+session stopped with the router's internal error (``tools/README.rst``),
+as it did in the other order and in the third round of one session with
+both modes. One session with both modes at both corners, capped at two
+rounds, kept its first round (hold +0.106 ns over the four scenes, setup
++1.557 ns) and undid its second::
+
+    [INFO RCX-0911] Round 1 kept: setup slack 1.557, total 0.000, hold slack 0.106, pins at or over limits 54.
+
+The sign-off judged the trial route with its routing, slack, clocks,
+DRC, antenna and IR checks, with the command that ``make
+kcbfc-trial-signoff`` runs (20:11 to 20:25 UTC)::
+
+    PASS  antenna      1 of 1 items passed, 30 s
+    PASS  slack        39 of 39 items passed, 47 s
+    PASS  clocks       13 of 13 items passed, 92 s
+    FAIL  routing      5 of 6 items passed, 301 s
+            fail top_layer: 54 nets above Metal5: adc_data[0] on TopMetal2 at 105.000 368.000 um, ...
+    PASS  ir           2 of 2 items passed, 828 s
+    FAIL  drc          3 of 4 items passed, 842 s
+            fail rule/GFil.g: 1 of '5.9. GFil.g: Min. global GatPoly density [%]: 15.00.' at (1120.00, 1120.00) in kcbf_chip
+
+The table gives the figures of that run. Slack is the sign-off's, on its
+own extraction without the metal fill.
+
+=====================================  ==========  ==========  ==========
+Figure                                 Slow        Typical     Fast
+=====================================  ==========  ==========  ==========
+Setup, functional (ns)                 +1.627      +1.736      +1.609
+Hold, functional (ns)                  +0.249      +0.148      +0.093
+Setup, shift (ns)                      +8.043      +8.492      +8.785
+Hold, shift (ns)                       +0.249      +0.148      +0.093
+bclk insertion, mean (ns)              2.091       1.324       0.890
+=====================================  ==========  ==========  ==========
+
+The worst functional setup at the slow corner is the filter's
+coefficient into its tap sums, and at the fast corner the DAC pins'
+setup, as at global route. The worst hold in both modes is a capture
+RAM's data input. Routing left 0 opens, 0 shorts and 0 rule violations on
+44,931 signal nets, 2.313 m of wire and 327,064 vias; the static drop was
+3.19 mV (0.27 %) on VDD and 3.26 mV (0.27 %) on VSS. Global routing had
+9 tracks over its adjusted capacity on 9 edges (all with free tracks),
+and the floorplan's utilization was 69.9 %, the placed design's 70.3 %.
+``runs/kcbfc_routed.png`` is the routed layout.
+
+The routing row is the releases' tool row: the check counts the ports'
+pins on the TopMetal2 bond pads as signal wires, and
+``kcbfc:routing:top_layer`` in ``signoff/pending`` lists it. The DRC
+marker is the chip's global GatPoly density. The device fill of
+``flow/device_fill.py``, with the release's settings, had 0.841 mm2 free
+of cells on the smaller die and reached 35.12 % Activ and 14.64 %
+GatPoly::
+
+    76.5 s  free area 0.841 mm2, Activ wants 0.225 mm2, GatPoly wants 0.352 mm2
+   142.6 s  Activ fill 12177 squares, 0.181 mm2, density 35.12 %
+   176.0 s  GatPoly fill 20495 squares, 0.299 mm2, density 14.64 %
+
+Two settings were tried on the same input: Activ squares 0.5 um apart
+with a GatPoly target of 17 % gave 35.02 % and 15.35 %, and the kit's
+least Activ fill space of 0.42 um with a target of 17.5 % gave 35.17 %
+and 15.29 %. The derivative takes the second (``DEVICE_FILL_ARGS``, commit 2ff704a),
+which keeps the most over the Activ minimum of 35 %; both leave less than
+0.3 % over the minimums. The final GDS was built again with it from the
+same routed database, and the sign-off's DRC alone (20:39 to 20:53 UTC,
+an output folder of its own) found no marker::
+
+    PASS  drc          3 of 3 items passed, 852 s
+
+4. Open
+=======
+
+* The trial is not a whole sign-off. The function, logic, electrical,
+  power, LVS, frozen and goal checks wait for the closure, with the
+  converter windows pin by pin, the clock tree check and the other own
+  checks on the routed layout.
+* The Activ and GatPoly densities keep 0.17 % and 0.29 % over the kit's
+  minimums.
+* The route stage's hold repair stops after two rounds to avoid the
+  router's internal error in its third.
+* Global routing left 9 tracks over the adjusted capacity on 9 edges,
+  all with free tracks, and the detailed router cleared them.
+* Nine ADC pads and five DAC data pads face macros, and their lines and
+  registers stand in the nearest free rows (design review C2).
+* The starting utilization of 69.9 % differs from the requirements' 56 %
+  (design review C1, ``signoff/pending``).

@@ -36,6 +36,8 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 19   release13                  4e7ad20   stopped       +1.131     0         +0.079    1         0    1.667         57.1 %
 20   release13                  7d807fb   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
 21   release13 (release 1.3)    98482ac   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
+22   kcbfc_layout               fbae061   global route  +1.534     0         +0.101    9         n/a  1.669         71.5 %
+23   kcbfc_layout               2ff704a   trial route   +1.609     0         +0.093    9         0    1.671         71.5 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -108,3 +110,15 @@ rows give the grade's figures, equal to run 18's, and every level's DEF
 came out byte for byte. Run 20 exited with status 2 on one own check whose
 input a clean build lacked; run 21, from commit 98482ac with that fixed,
 is the release run of 1.3.
+
+Run 22 is the compact derivative's layout through global routing, nine
+floorplans of the 2,240 um die (``runs/kcbfc_layout.rst``). The row gives
+its last trial, with the flow's own timing of the functional mode at
+global route; the overflow is over the router's adjusted capacity, and
+trials a to c with rows of macros overflowed by 1,176 to 3,615 tracks.
+Run 23 is that floorplan routed and judged by the sign-off's routing,
+slack, clocks, DRC, antenna and IR checks, not a whole sign-off; its DRC
+count is that of the GDS refilled at commit 2ff704a, after the first GDS
+missed the global GatPoly density by one marker. Its area and utilization
+are the routed cells and macros without the fill cells, against the
+derivative's 2.335 mm2 core.
