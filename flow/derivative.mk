@@ -129,3 +129,37 @@ kcbfc-early:
 kcbfc-congestion-map: kcbfc-grt
 	$(PYTHON) scripts/congestion_map.py $(KCBFC_LAYOUT)/def/5_1_grt.def \
 	  $(KCBFC_LAYOUT)/reports/ihp-sg13g2/kcbf/base/congestion.rpt --output $(KCBFC_LAYOUT)/congestion.png
+
+# ---------------------------------------------------------------- trial checks
+# The project's own checks of the trial route, on the parasitics of the
+# trial's sign-off run: signal layers, TopMetal2 spacing, the clock tree,
+# the ADC margin pin by pin and the spare groups' reach, each with its
+# damaged input.
+KCBFC_TRIAL_DIR  = $(BUILD)/signoff/kcbfc_trial
+KCBFC_CHECK_VARS = $(KCBFC_LAYOUT_VARS) SIGNOFF_DIR=$(KCBFC_TRIAL_DIR) \
+                   CLOCK_CHECK_DIR=$(KCBFC_DIR)/clock_check TM2_CHECK_DIR=$(KCBFC_DIR)/tm2_check \
+                   TM2_DAMAGED_DIR=$(KCBFC_DIR)/tm2_check_damaged PADS_DIR=$(KCBFC_DIR)/pads
+KCBFC_ADC_TIMING = $(foreach corner,slow typ fast,$(KCBFC_DIR)/pads/func_$(corner).tsv)
+KCBFC_SPARES     = 32
+
+.PHONY: kcbfc-trial-checks kcbfc-spares-damaged
+
+kcbfc-trial-checks:
+	status=0; \
+	$(MAKE) -k $(KCBFC_CHECK_VARS) check-signal-layers check-signal-layers-damaged check-tm2-spacing \
+	  check-tm2-spacing-damaged check-clock-tree check-clock-tree-damaged || status=1; \
+	$(MAKE) $(KCBFC_CHECK_VARS) $(KCBFC_ADC_TIMING) || status=1; \
+	$(PYTHON) scripts/check_converter_pins.py --adc $(KCBFC_ADC_TIMING) || status=1; \
+	$(PYTHON) scripts/check_spares.py --groups $(KCBFC_SPARES) $(KCBFC_LAYOUT)/final.def || status=1; \
+	$(MAKE) kcbfc-spares-damaged || status=1; \
+	exit $$status
+
+# A layout without one group must fail.
+kcbfc-spares-damaged:
+	mkdir -p $(KCBFC_DIR)/spares_damaged
+	awk '$$1 == "-" && $$2 ~ /^spare_g08_/ { skip = 1 } skip { if ($$0 ~ /;[[:space:]]*$$/) skip = 0; next } { print }' \
+	  $(KCBFC_LAYOUT)/final.def > $(KCBFC_DIR)/spares_damaged/final.def
+	status=0; $(PYTHON) scripts/check_spares.py --groups $(KCBFC_SPARES) $(KCBFC_DIR)/spares_damaged/final.def \
+	  || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "the damaged layout did not fail the check (exit $$status)"; exit 1; fi
+	@echo "the damaged layout failed the check, as it must"
