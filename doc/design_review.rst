@@ -245,21 +245,21 @@ C1     The starting utilization is 69.9 %, the          high      None in the la
 C2     Nine ADC pads and five DAC data pads face a      high      The plan states which lines and registers        the sign-off's slack of every
        macro or the 30 um passage beside the fit                  stand in the nearest free row, and the window    converter pin at three corners
        RAMs, so their lines and registers cannot                  at global route with those places (2.10 and      (run 23); the ADC margin pin by
-       stand in one row by the pad, and the ADC and               2.17 ns at the ADC, 1.54 and 1.09 ns at the      pin on the sign-off's
-       DAC windows of the plan assumed they did.                  DAC); insetting the edge pairs by 45 um is       extraction in the closure
+       stand in one row by the pad, and the ADC and               2.17 ns at the ADC, 1.54 and 1.09 ns at the      pin on the trial's extraction,
+       DAC windows of the plan assumed they did.                  DAC); insetting the edge pairs by 45 um is       +1.657 ns at least (run 23)
                                                                   left to the closure, should a pin's margin
                                                                   fall short.
 C3     The trunk is given "the release's 450 um         low       Stated as the flow's 450 um limit, two buffers   ``clock trunk site`` lines of
        spacing", which 12.2 does not give (three                  about 410 um apart, and the gates on the core's  the floorplan log; the clock
-       buffers about 310 um apart), and the gates                 vertical centre line 20 um into the filter       check on the routed layout
-       are 416 um north of the core centre.                       band.
+       buffers about 310 um apart), and the gates                 vertical centre line 20 um into the filter       tree check on the trial route
+       are 416 um north of the core centre.                       band.                                            (run 23, 2.224 ns at most)
 C4     The east side of the ring has one pad of each    low       Feeds stated by rail, with the far end about     the sign-off's static IR drop
        rail, VSS at the north-east and VDD at the                 1,530 um from that rail's east pad and 680 um    on each rail (run 23)
        south-east, not both at both corners.                      from its pad on the adjoining edge.
 C5     The bound of 11.4 taken segment by segment       low       The reach is stated with the neighbouring        the flow's measurement of every
        gives 211 um beside the offset and history                 runs' groups (178.4 um), and every register is   register at the spare step and
        RAMs, over 200 um, and the plan dropped the                measured after the groups are placed; the flow   ``check_spares.py`` on the
-       measurement of every register.                             stops on one over 200 um.                        routed layout
+       measurement of every register.                             stops on one over 200 um.                        trial route (run 23, 172.7 um)
 C6     The height table sums to 1,527.23 um, not        low       Table given to two decimals from the macro       the placement check's macro
        1,527.12, from rounded rows.                               places. The halo figure (90 um) counts the six   places and halos (CI)
                                                                   pin edges in the column's height, which the

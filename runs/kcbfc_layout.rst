@@ -172,13 +172,33 @@ an output folder of its own) found no marker::
 
     PASS  drc          3 of 3 items passed, 852 s
 
+The project's own checks then ran on the trial route with the trial's
+parasitics (``make kcbfc-trial-checks``), each with its damaged input,
+which failed as it must: no signal wire or via above Metal5, no TopMetal2
+pair closer than 5 um beside a wide line, the ADC margin pin by pin, the
+clock tree at three corners and the spare groups' reach.
+
+=====================================  ==========  ==========  ==========
+Figure                                 Slow        Typical     Fast
+=====================================  ==========  ==========  ==========
+ADC margin, setup (ns)                 +1.657      +2.514      +3.023
+ADC margin, hold (ns)                  +2.891      +2.528      +2.356
+bclk insertion, pad to sink, max (ns)  2.224       1.422       0.955
+Skew within a domain, worst (ns)       0.186       0.109       0.060
+Skew across a crossing, worst (ns)     0.159       0.102       0.070
+=====================================  ==========  ==========  ==========
+
+The 32 spare groups left every one of 4,223 registers within 172.7 um of
+a group, and the ``dac_clk`` delay from the bclk pad was 9.238 ns at the
+slow corner.
+
 4. Open
 =======
 
 * The trial is not a whole sign-off. The function, logic, electrical,
   power, LVS, frozen and goal checks wait for the closure, with the
-  converter windows pin by pin, the clock tree check and the other own
-  checks on the routed layout.
+  other own checks of the releases (pin latency, fill timing, scan
+  flush, four-state reset check).
 * The Activ and GatPoly densities keep 0.17 % and 0.29 % over the kit's
   minimums.
 * The route stage's hold repair stops after two rounds to avoid the
