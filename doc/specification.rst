@@ -1071,15 +1071,14 @@ along the 10 um TopMetal1 and TopMetal2 ring from that rail's east pad and
 about 680 um from its pad on the adjoining edge, and the mesh of 14.5
 feeds the core between them. The core of release 1.2 took about 40 mW
 (90.1 mW in all, 50.4 mW of it in the pads) and dropped 2.9 mV, 0.24 % of
-the supply, with its east pads in place. The derivative's logic and
-macros are the same, and its drop is expected under 0.5 %, against the
-limit of 3 % on each rail; the sign-off's static analysis of the trial
-route gives the figure (run 23). The I/O
-supply is unchanged: the east edge keeps the release's two IOVDD and two
-IOVSS pads for its 15 outputs, each of which drives 10 pF at up to
-100 MHz (3.3 mA on average at 3.3 V for ``dac_clk``, at most as much for
-a data bit), and the I/O ring joins all ten I/O supply pads through the
-fillers.
+the supply, with its east pads in place. The derivative's logic and macros
+are the same, and its drop is expected under 0.5 %, against the limit of 3 %
+on each rail; on the trial route the sign-off's static analysis gave
+0.27 % on each rail (run 23). The I/O supply is unchanged: the east edge
+keeps the release's two IOVDD and two IOVSS pads for its 15 outputs, each
+of which drives 10 pF at up to 100 MHz (3.3 mA on average at 3.3 V for
+``dac_clk``, at most as much for a data bit), and the I/O ring joins all
+ten I/O supply pads through the fillers.
 
 14.4 Macros and logic regions
 -----------------------------
@@ -1120,26 +1119,28 @@ registers along the east pads and the filter.
 
 The data flow decides the regions. The ADC enters on the west, and the
 front end lies between the fit RAMs and the offset RAM, whose pins face
-it, beside ADC pads 8 and 9 and within 700 um of the other west pads. The filter and drive lie in the band that
-``u_hist_ram[0]`` closes from the south and ``u_hist_ram[1:2]`` from the
-north, and spread east of the column, where the DAC registers stand by
-their pads. The transform, the lanes and the capture lie above the
-capture RAMs, whose pins face them, and the fit lies beside its RAMs
-next to the transform that feeds its envelopes. The register file and
-the ring interface lie in the upper east, near the north pads.
+it, beside ADC pads 8 and 9 and within 700 um of the other west pads. The
+filter and drive lie in the band that ``u_hist_ram[0]`` closes from the
+south and ``u_hist_ram[1:2]`` from the north, and spread east of the
+column, where the DAC registers stand by their pads. The transform, the
+lanes and the capture lie above the capture RAMs, whose pins face them,
+and the fit lies beside its RAMs next to the transform that feeds its
+envelopes. The register file and the ring interface lie in the upper east,
+near the north pads.
 
-Halos are 10 um across a row and 25 um along it. The release's 40 um
-halos on the six pin edges in the west column's height (the top of
+Halos are 10 um across a row and 25 um along it. The release's 40 um halos
+on the six pin edges in the west column's height (the top of
 ``u_cap_ram[0]``, both edges of each back-to-back pair facing out, and the
 bottom of ``u_hist_ram[1]``) would take 240 um, 90 um more, and the open
-side of the column replaces the release's channels. The channels between the edge pairs,
-138 um at the south and 103 um at the north, carry soft placement
-blockages, since the capture row's channel, open to logic in trial g,
-filled with fit logic that could leave it only by its mouth. The north
-signal pads but ``rclk`` face the north history RAMs, so the ring and
-trigger wires reach the logic through the north channel or beside the
-RAMs' outer ends. The three clock gates stand on the core's vertical
-centre line, 20 um above the filter band's lower edge on the west.
+side of the column replaces the release's channels. The channels between
+the edge pairs, 138 um at the south and 103 um at the north, carry soft
+placement blockages, since the capture row's channel, open to logic in
+trial g, filled with cells, the fit's among them, whose wires could leave
+it only by its mouth. The north signal pads but ``rclk`` face the north
+history RAMs, so the ring and trigger wires reach the logic through the
+north channel or beside the RAMs' outer ends. The three clock gates stand
+on the core's vertical centre line, 20 um above the filter band's lower
+edge on the west.
 
 The heights of the west column add up to the core's 1,527.12 um as
 below, halos included.
