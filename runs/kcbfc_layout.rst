@@ -192,6 +192,13 @@ The 32 spare groups left every one of 4,223 registers within 172.7 um of
 a group, and the ``dac_clk`` delay from the bclk pad was 9.238 ns at the
 slow corner.
 
+The same flow from the same netlist in another layout folder at eight
+threads, beside run 24 (``make kcbfc-route
+KCBFC_LAYOUT=build/kcbfc_repeat/layout``, 9 minutes 50 seconds), gave the
+same global route and routed DEF byte for byte (``final.def`` SHA-256
+``34d0e81ac4a7``); the GDS files differ in their bytes, since a GDS holds
+the time it was written.
+
 4. Open
 =======
 
