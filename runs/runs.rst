@@ -38,6 +38,7 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 21   release13 (release 1.3)    98482ac   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
 22   kcbfc_layout               fbae061   global route  +1.534     0         +0.101    9         n/a  1.669         71.5 %
 23   kcbfc_layout               2ff704a   trial route   +1.609     0         +0.093    9         0    1.671         71.5 %
+24   release_rebuild24          2ff704a   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -122,3 +123,8 @@ count is that of the GDS refilled at commit 2ff704a, after the first GDS
 missed the global GatPoly density by one marker. Its area and utilization
 are the routed cells and macros without the fill cells, against the
 derivative's 2.335 mm2 core.
+
+Run 24 rebuilt releases 1.0 to 1.3 from a clean checkout of commit
+2ff704a after the derivative's changes to the shared scripts
+(``runs/release_rebuild24.rst``). Every DEF came out byte for byte as in
+run 21; like runs 20 and 21 its row gives the grade's figures.
