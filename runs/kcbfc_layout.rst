@@ -207,7 +207,7 @@ the time it was written.
   other own checks of the releases (pin latency, fill timing, scan
   flush, four-state reset check).
 * The Activ and GatPoly densities keep 0.17 % and 0.29 % over the kit's
-  minimums.
+  minimums. The kit's extra DRC rules were not run on the derivative.
 * The route stage's hold repair stops after two rounds to avoid the
   router's internal error in its third.
 * Global routing left 9 tracks over the adjusted capacity on 9 edges,
