@@ -277,6 +277,55 @@ ECO_DAMAGE_EDIT_trip_late    = s/assign fb_trip_hit  = fb_trip_next \&\& stat_ma
 ECO_DAMAGE_RUNS_trip_late    = resets
 ECO_DAMAGE_MATCH_trip_late   = after a core reset
 
+# Release 1.4 (the third patch): the release 1.2 RTL, where each new test
+# must fail on its own check, then each fix undone alone, and the patched
+# RTL with MINOR 2.
+ECO_DAMAGES_kcbf14             = table12 limits12 trigger12 fire limits capture_edge drive_edge minor2
+ECO_DAMAGE_SOURCE_table12      = $(BUILD)/eco2/src/rtl
+ECO_DAMAGE_DESIGN_table12      = $(BUILD)/eco2/src/design.json
+ECO_DAMAGE_RUNS_table12        = markers,trip,table_jump
+ECO_DAMAGE_MATCH_table12       = TABLE_BUSY
+ECO_DAMAGE_SOURCE_limits12     = $(BUILD)/eco2/src/rtl
+ECO_DAMAGE_DESIGN_limits12     = $(BUILD)/eco2/src/design.json
+ECO_DAMAGE_RUNS_limits12       = tune_leak,fit_limits
+ECO_DAMAGE_MATCH_limits12      = with FIT_P_MIN 5000 and FIT_P_MAX 3000
+ECO_DAMAGE_SOURCE_trigger12    = $(BUILD)/eco2/src/rtl
+ECO_DAMAGE_DESIGN_trigger12    = $(BUILD)/eco2/src/design.json
+ECO_DAMAGE_RUNS_trigger12      = excite,trigger_reset
+ECO_DAMAGE_MATCH_trigger12     = TRIGGER_IGNORED 1
+ECO_DAMAGE_SOURCE_fire       = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_fire       = $(ECO_SRC)/design.json
+ECO_DAMAGE_FILE_fire         = kcbf_frontend.sv
+ECO_DAMAGE_EDIT_fire         = s/((read_addr == pending_addr) || (state != STATE_ALIGNED) ||/((read_addr == pending_addr) ||/
+ECO_DAMAGE_RUNS_fire         = markers,trip,table_jump
+ECO_DAMAGE_MATCH_fire        = TABLE_BUSY
+ECO_DAMAGE_SOURCE_limits     = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_limits     = $(ECO_SRC)/design.json
+ECO_DAMAGE_FILE_limits       = kcbf_fit.sv
+ECO_DAMAGE_EDIT_limits       = s/if (p_limited < cfg_fit_p_min) begin/if ((p_limited < cfg_fit_p_min) \&\& (quotient <= 18'(cfg_fit_p_max))) begin/
+ECO_DAMAGE_RUNS_limits       = tune_leak,fit_limits
+ECO_DAMAGE_MATCH_limits      = with FIT_P_MIN 5000 and FIT_P_MAX 3000
+ECO_DAMAGE_SOURCE_capture_edge = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_capture_edge = $(ECO_SRC)/design.json
+ECO_DAMAGE_FILE_capture_edge   = kcbf_capture.sv
+ECO_DAMAGE_EDIT_capture_edge   = s/assign trig_rise = trig_sync \&\& !trig_last \&\& (trig_settle == 2'd3);/assign trig_rise = trig_sync \&\& !trig_last;/
+ECO_DAMAGE_RUNS_capture_edge   = excite,trigger_reset
+ECO_DAMAGE_MATCH_capture_edge  = TRIGGER_IGNORED 1
+ECO_DAMAGE_SOURCE_drive_edge   = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_drive_edge   = $(ECO_SRC)/design.json
+ECO_DAMAGE_FILE_drive_edge     = kcbf_drive.sv
+ECO_DAMAGE_EDIT_drive_edge     = s/assign trig_rise = trig_sync \&\& !trig_last \&\& (trig_settle == 2'd3);/assign trig_rise = trig_sync \&\& !trig_last;/
+ECO_DAMAGE_RUNS_drive_edge     = excite,trigger_reset
+ECO_DAMAGE_MATCH_drive_edge    = without a burst
+ECO_DAMAGE_SOURCE_minor2     = $(ECO_SRC)/rtl
+ECO_DAMAGE_DESIGN_minor2     = $(ECO_SRC)/design.json
+ECO_DAMAGE_EDIT_minor2       = s/REVISION_MINOR  = 8'd4;/REVISION_MINOR  = 8'd2;/
+ECO_DAMAGE_RUNS_minor2       = workload resets ring
+ECO_DAMAGE_MATCH_minor2      = 00000102
+
+# An edit goes into the register file unless ECO_DAMAGE_FILE names another.
+eco-damage-file = $(or $(ECO_DAMAGE_FILE_$(1)),kcbf_regs.sv)
+
 .PHONY: eco-bench-damaged
 
 eco-bench-damaged: $(ECO_DESIGN)
@@ -285,8 +334,9 @@ eco-bench-damaged: $(ECO_DESIGN)
 	  mkdir -p $(ECO_BENCH_DAMAGED_DIR)/$(damage); \
 	  cp $(ECO_DAMAGE_SOURCE_$(damage))/*.sv $(ECO_BENCH_DAMAGED_DIR)/$(damage)/; \
 	  $(if $(ECO_DAMAGE_EDIT_$(damage)), \
-	    sed -i "$(ECO_DAMAGE_EDIT_$(damage))" $(ECO_BENCH_DAMAGED_DIR)/$(damage)/kcbf_regs.sv; \
-	    ! cmp -s $(ECO_SRC)/rtl/kcbf_regs.sv $(ECO_BENCH_DAMAGED_DIR)/$(damage)/kcbf_regs.sv;) \
+	    sed -i "$(ECO_DAMAGE_EDIT_$(damage))" $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$(call eco-damage-file,$(damage)); \
+	    ! cmp -s $(ECO_SRC)/rtl/$(call eco-damage-file,$(damage)) \
+	      $(ECO_BENCH_DAMAGED_DIR)/$(damage)/$(call eco-damage-file,$(damage));) \
 	  rtl=$$($(PYTHON) -c "import json, sys; print(' '.join(sys.argv[2] + '/' + name.split('/')[-1] \
 	    for name in json.load(open(sys.argv[1]))['files']))" $(ECO_DAMAGE_DESIGN_$(damage)) $(ECO_BENCH_DAMAGED_DIR)/$(damage)); \
 	  $(POPPY) verilate --binary --timing -Wno-fatal --top-module kcbf_tb -I$(ECO_BENCH_DAMAGED_DIR)/$(damage) \

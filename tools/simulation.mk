@@ -47,11 +47,11 @@ bench: bench-build
 	exit $$status
 
 # ---------------------------------------------------------------- clock ratios
-# The benches of releases 1.0, 1.1 and 1.2, each over its own run list at
-# every clock setting below. Release 1.0 is built from the sources, the
+# The benches of releases 1.0, 1.1, 1.2 and 1.4, each over its own run list
+# at every clock setting below. Release 1.0 is built from the sources, the
 # others from patched copies in BENCH_RATIO_DIR.
 BENCH_RATIO_DIR      ?= $(BUILD)/bench_ratio
-BENCH_RELEASES        = 1.0 1.1 1.2
+BENCH_RELEASES        = 1.0 1.1 1.2 1.4
 BENCH_SETTINGS        = bclk10 bclk8 rclk99.7
 BENCH_ARGS_bclk10     = +period_ns=10.0
 BENCH_ARGS_bclk8      = +period_ns=8.0
@@ -59,9 +59,11 @@ BENCH_ARGS_rclk99.7   = +rclk_period_ns=99.7 +period_ns=10.0
 BENCH_DESIGN_1.0      = design.json
 BENCH_DESIGN_1.1      = $(BENCH_RATIO_DIR)/eco1/design.json
 BENCH_DESIGN_1.2      = $(BENCH_RATIO_DIR)/eco2/design.json
+BENCH_DESIGN_1.4      = $(BENCH_RATIO_DIR)/kcbf14/design.json
 BENCH_CELLS_1.0       = tb/models/kit_cells.sv
 BENCH_CELLS_1.1       = $(BENCH_RATIO_DIR)/eco1/src/tb/models/kit_cells.sv
 BENCH_CELLS_1.2       = $(BENCH_RATIO_DIR)/eco2/src/tb/models/kit_cells.sv
+BENCH_CELLS_1.4       = $(BENCH_RATIO_DIR)/kcbf14/src/tb/models/kit_cells.sv
 
 # Bench in folder $(1) from the RTL and bench files of design file $(2),
 # with the kit cell models $(3)
@@ -101,6 +103,7 @@ endef
 bench-ratios:
 	$(MAKE) ECO=eco1 ECO_DIR=$(BENCH_RATIO_DIR)/eco1 eco-source
 	$(MAKE) ECO=eco2 ECO_DIR=$(BENCH_RATIO_DIR)/eco2 eco-source
+	$(MAKE) ECO=kcbf14 ECO_DIR=$(BENCH_RATIO_DIR)/kcbf14 eco-source
 	@set -e; $(foreach release,$(BENCH_RELEASES), \
 	  $(call bench-compile,$(BENCH_RATIO_DIR)/$(release),$(BENCH_DESIGN_$(release)),$(BENCH_CELLS_$(release))); \
 	  echo "bench of release $(release) built in $(BENCH_RATIO_DIR)/$(release)";)
