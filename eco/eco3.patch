@@ -20,6 +20,15 @@ diff --git a/design.json b/design.json
 diff --git a/model/kcbf_model.py b/model/kcbf_model.py
 --- a/model/kcbf_model.py
 +++ b/model/kcbf_model.py
+@@ -22,7 +22,7 @@
+ STEP_FACTOR = 1525201
+ INTERVAL_RESET = {2: 320, 3: 224, 4: 160, 5: 144}
+ CHIP_ID = 0x4B434246
+-REVISION = 0x00000102
++REVISION = 0x00000104
+ 
+ # Pessimistic bclk cycles from the end of the transform to the bank switch.
+ # Only used to place register writes and the end of a stream, never for a
 @@ -188,7 +188,7 @@
          z1 = complex(re1, im1) * scale
  
