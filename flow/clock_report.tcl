@@ -28,9 +28,48 @@ source $platform/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # ---------------------------------------------------------------- sinks
-# One line a clock pin of a register, latch or macro: its clocks, its cell
-# and the late arrival of its rising edge. A register on the falling edge
-# of bclk sees that edge 5 ns after the rising one.
+# One line a clock pin of a register, latch or macro: its clocks, its cell,
+# the late and early arrival of the pin edge that the cell captures on, and
+# the time of the clock edge that this arrival starts from (0 for the
+# rising edge of bclk, half its period for the falling edge). The capture
+# edge is the one the cell's setup check starts from, so a latch is judged
+# at its closing edge. Late and early arrivals from different clock edges
+# are written as mixed, which the check rejects.
+proc capture_edge {lib_cell pin_name} {
+  foreach role {setup {Reg Clk to Q} {Latch En to Q}} {
+    set edges {}
+    foreach arc_set [$lib_cell timing_arc_sets] {
+      if {[get_name [$arc_set from]] eq $pin_name && [$arc_set role] eq $role} {
+        foreach arc [$arc_set timing_arcs] {
+          lappend edges [$arc from_edge_name]
+        }
+      }
+    }
+    set edges [lsort -unique $edges]
+    if {[llength $edges] == 1} {
+      return [lindex $edges 0]
+    }
+    if {[llength $edges] > 1} {
+      error "[get_name $lib_cell]/$pin_name: captures on both edges"
+    }
+  }
+  error "[get_name $lib_cell]/$pin_name: no setup or clock-to-output arc"
+}
+
+# The timer keeps the clock and its edge of each arrival in the path's tag,
+# for example "0 default ^max bclk ^ (clock prop) crpr_pin null". A tag of
+# another form stops the report rather than guess the edge.
+proc source_edge_time {pin edge side} {
+  set vertex [lindex [$pin vertices] 0]
+  set tag [[sta::vertex_worst_arrival_path_rf $vertex $edge $side] tag]
+  if {![regexp {^\S+ \S+ [\^v](max|min) (\S+) ([\^v])( |$)} $tag -> tag_side clock source]
+      || $tag_side ne $side} {
+    error "[get_full_name $pin]: no clock edge in the tag '$tag'"
+  }
+  set waveform [[get_clocks $clock] waveform]
+  return [format %.3f [sta::time_sta_ui [lindex $waveform [expr {$source eq "^" ? 0 : 1}]]]]
+}
+
 set out [open $::env(CLOCK_REPORT) w]
 puts $out "corner\t$corner"
 set count 0
@@ -42,9 +81,19 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
   if {![llength $names]} {
     continue
   }
-  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  set cell [get_name $lib_cell]
+  set pin_name [get_property $pin lib_pin_name]
+  if {![info exists captures($cell/$pin_name)]} {
+    set captures($cell/$pin_name) [capture_edge $lib_cell $pin_name]
+  }
+  set edge $captures($cell/$pin_name)
+  set edge_time [source_edge_time $pin $edge max]
+  if {[source_edge_time $pin $edge min] ne $edge_time} {
+    set edge_time mixed
+  }
   puts $out [join [list sink [get_full_name $pin] [join $names ,] $cell \
-    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]] \t]
+    [get_property $pin arrival_max_$edge] [get_property $pin arrival_min_$edge] $edge_time] \t]
   incr count
 }
 

@@ -5,6 +5,7 @@
 
 import argparse
 import itertools
+import math
 import sys
 
 ENGINE_CLOCKS = ("bclk", "hclk", "qclk")
@@ -22,9 +23,15 @@ def read_report(path):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "corner" and len(fields) == 2:
                 corner = fields[1]
-            elif fields[0] == "sink" and len(fields) == 6:
-                _, pin, clocks, cell, late, early = fields
-                sinks[pin] = (clocks.split(","), cell, float(late), float(early))
+            elif fields[0] == "sink" and len(fields) == 7:
+                _, pin, clocks, cell, late, early, edge = fields
+                if edge == "mixed":
+                    raise ValueError(f"{path}:{number}: {pin} has late and early arrivals "
+                                     f"from different clock edges")
+                times = [float(late), float(early), float(edge)]
+                if not all(math.isfinite(time) for time in times):
+                    raise ValueError(f"{path}:{number}: {pin} has a time that is not a number")
+                sinks[pin] = (clocks.split(","), cell, *times)
             elif fields[0] == "port" and len(fields) == 4:
                 ports[fields[1]] = (float(fields[2]), float(fields[3]))
             elif fields[0] == "sinks" and len(fields) == 2:
@@ -38,17 +45,14 @@ def read_report(path):
     return corner, sinks, ports
 
 
-def latency(arrival, fall_offset):
-    # Registers on the falling edge of bclk see it half a period after the rising one
-    return arrival - fall_offset if arrival >= fall_offset else arrival
-
-
-def by_domain(sinks, fall_offset):
+# A sink's latency counts from the clock edge that the report gives for it,
+# so a late tree is never taken for sinks on the falling edge.
+def by_domain(sinks):
     domains = {name: {} for name in DOMAINS}
-    for pin, (clocks, cell, late, early) in sinks.items():
+    for pin, (clocks, cell, late, early, edge) in sinks.items():
         for name in DOMAINS:
             if name in clocks:
-                domains[name][pin] = latency(late, fall_offset)
+                domains[name][pin] = late - edge
                 break
     return domains
 
@@ -60,9 +64,9 @@ def main():
     parser.add_argument("--skew", type=float, default=0.6)
     parser.add_argument("--crossing-skew", type=float, default=0.8)
     parser.add_argument("--figures", help="file for the measured figures")
-    parser.add_argument("--period", type=float, default=10.0, help="bclk period in ns")
+    parser.add_argument("--period", type=float, default=10.0, help="bclk period in ns, for the dac_clk delay")
     args = parser.parse_args()
-    fall_offset = args.period / 2
+    falling_edge = args.period / 2
 
     failures = []
     figures = []
@@ -71,7 +75,12 @@ def main():
         if corner != expected:
             failures.append(f"{path}: corner {corner}, expected {expected}")
             continue
-        domains = by_domain(sinks, fall_offset)
+        domains = by_domain(sinks)
+        falling = sum(1 for sink in sinks.values() if sink[4] > 0.0)
+        figures.append(f"{corner}_falling_edge_sinks\t{falling}")
+        ahead = [pin for name in DOMAINS for pin, value in domains[name].items() if value < 0.0]
+        if ahead:
+            failures.append(f"{corner}: {len(ahead)} sinks before their clock edge, first {ahead[0]}")
 
         # insertion delay, slow corner
         if corner == "slow":
@@ -86,7 +95,7 @@ def main():
             if "dac_clk" not in ports:
                 failures.append(f"{path}: no dac_clk arrival")
             else:
-                figures.append(f"dac_clk_delay_ns\t{ports['dac_clk'][0] - fall_offset:.3f}\tdac_clk")
+                figures.append(f"dac_clk_delay_ns\t{ports['dac_clk'][0] - falling_edge:.3f}\tdac_clk")
 
         # skew within each domain
         for name in DOMAINS:

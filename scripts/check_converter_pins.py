@@ -1,17 +1,18 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_converter_pins.py  ADC window and DAC split of the grade
+# check_converter_pins.py  ADC window and DAC split at the converter pins
 # ============================================================================
 """Holds the ADC pins to a margin on each side of their window at every
 corner, from the pad list's timing tables, and the DAC window's split to
 agree between two placements within a tolerance."""
 
 import argparse
+import math
 import sys
 
 
 def read_slacks(path):
-    slacks = {}
+    rows = []
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
         if header[:5] != ["interface", "mode", "corner", "check", "slack_ns"]:
@@ -20,8 +21,11 @@ def read_slacks(path):
             fields = line.rstrip("\n").split("\t")
             if len(fields) < 5:
                 raise ValueError(f"{path}: short line {line.strip()!r}")
-            slacks[(fields[0], fields[2], fields[3])] = float(fields[4])
-    return slacks
+            slack = float(fields[4])
+            if not math.isfinite(slack):
+                raise ValueError(f"{path}: slack {fields[4]!r} is not a number")
+            rows.append((fields[0], fields[1], fields[2], fields[3], slack))
+    return rows
 
 
 def read_path_report(path):
@@ -34,20 +38,26 @@ def read_path_report(path):
     return slacks
 
 
+# Both sides must be present at each corner, and where a table repeats a
+# side its worst figure counts.
 def adc_window(tables, margin):
-    failures = []
-    corners = set()
+    worst = {}
     for path in tables:
-        for (interface, corner, check), slack in read_slacks(path).items():
-            if interface != "ADC":
+        for interface, mode, corner, check, slack in read_slacks(path):
+            if interface == "ADC" and mode == "func":
+                key = (corner, check)
+                worst[key] = min(slack, worst.get(key, slack))
+
+    failures = []
+    for corner in ("slow", "typ", "fast"):
+        for check in ("setup", "hold"):
+            if (corner, check) not in worst:
+                failures.append(f"no ADC {check} figure at the {corner} corner")
                 continue
-            corners.add(corner)
+            slack = worst[(corner, check)]
             print(f"ADC {check:5s} {corner:4s} {slack:+.3f} ns")
             if slack < margin:
                 failures.append(f"ADC {check} at {corner} {slack:+.3f} ns, under {margin} ns")
-    for corner in ("slow", "typ", "fast"):
-        if corner not in corners:
-            failures.append(f"no ADC figures at the {corner} corner")
     return failures
 
 
