@@ -54,18 +54,31 @@ BCLK_PERIOD ?= 10.0
 check-clock-tree: $(CLOCK_REPORTS)
 	$(PYTHON) scripts/check_clock_tree.py $(CLOCK_REPORTS) --period $(BCLK_PERIOD) --figures $(CLOCK_FIGURES)
 
-# One bclk sink 0.7 ns late breaks the skew limit at every corner.
+# One bclk sink 0.7 ns late breaks the skew limit at every corner. Every
+# sink 0.2 ns after the falling bclk edge, still on the rising one, breaks
+# the insertion limit and must not pass as a tree of falling-edge sinks.
+CLOCK_DAMAGED_DIR ?= $(BUILD)/clock_check_damaged
+
 check-clock-tree-damaged: $(CLOCK_REPORTS)
-	mkdir -p $(BUILD)/clock_check_damaged
+	mkdir -p $(CLOCK_DAMAGED_DIR)/skew $(CLOCK_DAMAGED_DIR)/late
 	for corner in slow typ fast; do \
 	  awk -F'\t' -v OFS='\t' '$$1 == "sink" && $$3 == "bclk" && !done {$$5 += 0.7; done = 1} {print}' \
-	    $(CLOCK_CHECK_DIR)/$$corner.tsv > $(BUILD)/clock_check_damaged/$$corner.tsv; \
+	    $(CLOCK_CHECK_DIR)/$$corner.tsv > $(CLOCK_DAMAGED_DIR)/skew/$$corner.tsv; \
+	  awk -F'\t' -v OFS='\t' -v period=$(BCLK_PERIOD) \
+	    '$$1 == "sink" {$$5 += period / 2 + 0.2; $$6 += period / 2 + 0.2} {print}' \
+	    $(CLOCK_CHECK_DIR)/$$corner.tsv > $(CLOCK_DAMAGED_DIR)/late/$$corner.tsv; \
 	done
-	if $(PYTHON) scripts/check_clock_tree.py $(BUILD)/clock_check_damaged/{slow,typ,fast}.tsv --period $(BCLK_PERIOD); then \
-	  echo "the damaged clock report passed the check"; exit 1; \
-	else \
-	  echo "the damaged clock report failed the check, as it must"; \
-	fi
+	status=0; $(PYTHON) scripts/check_clock_tree.py $(CLOCK_DAMAGED_DIR)/skew/{slow,typ,fast}.tsv \
+	  --period $(BCLK_PERIOD) > $(CLOCK_DAMAGED_DIR)/skew.log || status=$$?; \
+	grep -E "^(FAIL|CLOCK TREE)" $(CLOCK_DAMAGED_DIR)/skew.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL .* skew .* limit" $(CLOCK_DAMAGED_DIR)/skew.log; then \
+	  echo "the report with one late sink did not fail the skew limit (exit $$status)"; exit 1; fi
+	status=0; $(PYTHON) scripts/check_clock_tree.py $(CLOCK_DAMAGED_DIR)/late/{slow,typ,fast}.tsv \
+	  --period $(BCLK_PERIOD) > $(CLOCK_DAMAGED_DIR)/late.log || status=$$?; \
+	grep -E "^(insertion_max_ns|FAIL|CLOCK TREE)" $(CLOCK_DAMAGED_DIR)/late.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL insertion delay" $(CLOCK_DAMAGED_DIR)/late.log; then \
+	  echo "the report with a late tree did not fail the insertion limit (exit $$status)"; exit 1; fi
+	@echo "both damaged clock reports failed the check, as they must"
 
 # The bench figure comes from the whole sign-off run, or from the function
 # checks' run in CI.
@@ -76,15 +89,15 @@ check-latency: check-clock-tree
 
 # A dac_clk delay of 40 ns puts the DAC sample four cycles later, over the limit.
 check-latency-damaged: check-clock-tree
-	mkdir -p $(BUILD)/clock_check_damaged
+	mkdir -p $(CLOCK_DAMAGED_DIR)
 	sed -E 's/^dac_clk_delay_ns\t[^\t]*/dac_clk_delay_ns\t40.0/' $(CLOCK_FIGURES) \
-	  > $(BUILD)/clock_check_damaged/figures.tsv
+	  > $(CLOCK_DAMAGED_DIR)/figures.tsv
 	if $(PYTHON) scripts/check_latency.py --report $(LATENCY_REPORT) --period $(BCLK_PERIOD) \
-	     --clock-figures $(BUILD)/clock_check_damaged/figures.tsv > $(BUILD)/clock_check_damaged/latency.log; then \
-	  cat $(BUILD)/clock_check_damaged/latency.log; echo "the damaged clock figures passed the check"; exit 1; \
+	     --clock-figures $(CLOCK_DAMAGED_DIR)/figures.tsv > $(CLOCK_DAMAGED_DIR)/latency.log; then \
+	  cat $(CLOCK_DAMAGED_DIR)/latency.log; echo "the damaged clock figures passed the check"; exit 1; \
 	fi
-	cat $(BUILD)/clock_check_damaged/latency.log
-	grep -q "^latency at the pins" $(BUILD)/clock_check_damaged/latency.log
+	cat $(CLOCK_DAMAGED_DIR)/latency.log
+	grep -q "^latency at the pins" $(CLOCK_DAMAGED_DIR)/latency.log
 	@echo "the damaged clock figures failed the check, as it must"
 
 # Signal wiring on Metal1 to Metal5, the ports' bond pads aside
@@ -157,17 +170,20 @@ check-fill-timing-damaged: $(FILL_REPORTS)
 	@echo "the damaged report failed the check, as it must"
 
 # ---------------------------------------------------------------- sign-off
-# The whole sign-off of the routed chip and the project's own checks, then
-# the same for ECO 1 and ECO 2 (release 1.2) and for the 125 MHz grade,
-# whose frozen check compares it with release 1.2, and last the three
-# releases' benches at both grades' clocks with their damaged copies. make
-# builds the layouts from the committed files first. A failing check does
-# not stop the others, and any failure fails the target.
-OWN_CHECKS = check-clock-tree check-latency check-signal-layers check-tm2-spacing \
+# The whole sign-off and the project's own checks of each level that ships
+# or is under work: release 1.4, the 125 MHz grade (release 1.5) and the
+# compact derivative, each with a frozen check against release 1.2, whose
+# layout is rebuilt with ECO 1 and ECO 2 on release 1.0 for it. Last come
+# the benches of releases 1.0 to 1.4 at both grades' clocks and the damaged
+# copies of the release 1.0 RTL. make builds the layouts from the committed
+# files first. A failing check does not stop the others, and any failure
+# fails the target. The sign-offs of releases 1.0 to 1.3 run in
+# make signoff-releases.
+OWN_CHECKS = check-clock-tree check-latency check-adc-margin check-signal-layers check-tm2-spacing \
              check-utilization check-fill-timing scan-flush xcheck
-OWN_CHECKS_DAMAGED = check-clock-tree-damaged check-latency-damaged check-signal-layers-damaged \
-                     check-tm2-spacing-damaged check-utilization-damaged check-fill-timing-damaged \
-                     scan-flush-damaged xcheck-damaged
+OWN_CHECKS_DAMAGED = check-clock-tree-damaged check-latency-damaged check-adc-margin-damaged \
+                     check-signal-layers-damaged check-tm2-spacing-damaged check-utilization-damaged \
+                     check-fill-timing-damaged scan-flush-damaged xcheck-damaged
 
 .PHONY: signoff signoff-record own-checks own-checks-damaged
 
@@ -178,14 +194,26 @@ signoff:
 	@free=$$(df -P -B1G $(BUILD)/ | awk 'NR == 2 {print $$4}'); \
 	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
 	  echo "$(BUILD) has $$free GB free, make signoff needs $(SIGNOFF_FREE_GB) GB"; exit 1; fi
+	$(MAKE) ECO=eco2 eco-finish
+	status=0; \
+	$(MAKE) kcbf14-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) kcbfc-signoff || status=1; \
+	$(MAKE) bench-ratios bench-damaged || status=1; \
+	exit $$status
+
+# Releases 1.0 to 1.2 as they shipped, each with its whole sign-off and own
+# checks. Release 1.3, the grade without the third patch, is rebuilt by
+# make signoff at commit 389af32.
+.PHONY: signoff-releases
+
+signoff-releases:
 	$(MAKE) finish routed-picture
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks own-checks-damaged || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) ECO=eco2 eco-signoff || status=1; \
-	$(MAKE) grade-signoff || status=1; \
-	$(MAKE) bench-ratios bench-damaged || status=1; \
 	exit $$status
 
 # Renews runs/signoff.csv, whose figures the record check holds later runs to
@@ -250,6 +278,7 @@ own-checks-damaged: $(OWN_CHECKS_DAMAGED)
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/derivative.mk
+include flow/release14.mk
 
 ECO_CONFIG      ?= signoff/kcbf_$(ECO).toml
 ECO_SIGNOFF_DIR  = $(BUILD)/signoff/$(ECO)
@@ -260,7 +289,7 @@ ECO_CHECK_VARS   = LAYOUT_DIR=$(ECO_LAYOUT_DIR) LAYOUT_DEFS=$(ECO_ORIGIN_DIR)/de
                    UTIL_CHECK_DIR=$(ECO_DIR)/util_check SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
                    SCAN_FLUSH_DIR=$(ECO_DIR)/scan_flush SCAN_DAMAGED_DIR=$(ECO_DIR)/scan_flush_damaged \
                    XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_BAD_DIR=$(ECO_DIR)/xcheck_damaged \
-                   XCHECK_RTL_DIR=$(ECO_SRC)/rtl \
+                   XCHECK_RTL_DIR=$(ECO_SRC)/rtl PADS_DIR=$(ECO_DIR)/pads \
                    BENCH_RTL="$(ECO_BENCH_RTL)" \
                    BENCH_MODELS="$(ECO_SRC)/tb/models/kit_cells.sv $(filter-out tb/models/kit_cells.sv,$(BENCH_MODELS))"
 
@@ -286,7 +315,7 @@ endif
 # Each ECO's patch applies on top of the ones before it.
 ECO_PATCHES_eco1 = eco/eco1.patch
 ECO_PATCHES_eco2 = eco/eco1.patch eco/eco2.patch
-ECO_PATCHES_kcbf125 = eco/eco1.patch eco/eco2.patch grade/kcbf125.patch
+ECO_PATCHES_kcbf125 = eco/eco1.patch eco/eco2.patch eco/eco3.patch grade/kcbf125.patch
 ECO_PATCHES      = $(ECO_PATCHES_$(ECO))
 
 $(ECO_DESIGN): $(ECO_PATCHES) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)
@@ -437,6 +466,29 @@ pads-damaged: $(PADS_TIMING)
 	  echo "the damaged timing table did not fail the pad list (exit $$status)"; exit 1; fi
 	test ! -e $(PADS_DAMAGED_DIR)/pads.rst
 	@echo "the damaged layout and timing table failed the pad list, as they must"
+
+# ADC sampling margin of at least 1.0 ns each side at every corner, from
+# the functional pad timing tables of the layout
+.PHONY: check-adc-margin check-adc-margin-damaged
+
+ADC_TIMING       = $(foreach corner,slow typ fast,$(PADS_DIR)/func_$(corner).tsv)
+ADC_DAMAGED_DIR ?= $(PADS_DIR)/adc_damaged
+
+check-adc-margin: $(ADC_TIMING)
+	$(PYTHON) scripts/check_converter_pins.py --adc $(ADC_TIMING)
+
+# An ADC hold slack of 0.9 ns at the typical corner must fail.
+check-adc-margin-damaged: $(ADC_TIMING)
+	mkdir -p $(ADC_DAMAGED_DIR)
+	awk -F'\t' -v OFS='\t' '$$1 == "ADC" && $$4 == "hold" { $$5 = "0.900" } { print }' \
+	  $(PADS_DIR)/func_typ.tsv > $(ADC_DAMAGED_DIR)/func_typ.tsv
+	! cmp -s $(PADS_DIR)/func_typ.tsv $(ADC_DAMAGED_DIR)/func_typ.tsv
+	status=0; $(PYTHON) scripts/check_converter_pins.py --adc $(PADS_DIR)/func_slow.tsv \
+	  $(ADC_DAMAGED_DIR)/func_typ.tsv $(PADS_DIR)/func_fast.tsv > $(ADC_DAMAGED_DIR)/check.log || status=$$?; \
+	cat $(ADC_DAMAGED_DIR)/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^ADC hold at typ +0.900 ns, under" $(ADC_DAMAGED_DIR)/check.log; then \
+	  echo "the damaged table did not fail the check (exit $$status)"; exit 1; fi
+	@echo "the damaged table failed the check, as it must"
 
 # ---------------------------------------------------------------- 125 MHz grade
 # The grade is release 1.2 with bclk at 8 ns. Its sources are a copy of the
@@ -632,17 +684,17 @@ grade-equivalence: grade-design
 GRADE_NETLIST ?= $(GRADE_LAYOUT)/kcbf_placed.v
 
 # ---------------------------------------------------------------- CI
-# CI holds the level under work, the compact derivative: its lock, design
-# and bench, its synthesis and flow through placement with the checks of
-# the placed design (flow, floorplan and utilization, macros and their
-# halos, pad and supply pad sides, scan chains and layers) on damaged
-# inputs too, the equivalence of the placed netlist with its RTL and its
-# early sign-off. Beside it run the lock, design and bench of release 1.0
-# and the ECO 2 reference model. The releases' and the grade's layouts,
-# mutants and coverage and every whole sign-off are left to make signoff.
-# The three parts share no file, so they run side by side, each into a log
-# of its own that is printed when all three have ended. The derivative's
-# sources, which two parts read, are made first.
+# CI holds the level under work, the compact derivative: its lock, design,
+# bench, mutants and coverage, its synthesis and flow through placement
+# with the checks of the placed design (flow, floorplan and utilization,
+# macros and their halos, pad and supply pad sides, scan chains and layers)
+# on damaged inputs too, the equivalence of the placed netlist with its RTL
+# and its early sign-off. Beside it run the lock, design and bench of
+# release 1.4, whose RTL the derivative shares, and the reference model of
+# release 1.4. The layouts and every whole sign-off are left to make
+# signoff. The three parts share no file, so they run side by side, each
+# into a log of its own that is printed when all three have ended. The
+# derivative's sources, which two parts read, are made first.
 CI_PARTS = ci-function ci-derivative ci-layout
 
 .PHONY: $(CI_PARTS)
@@ -662,11 +714,9 @@ ci:
 	done; \
 	exit $$status
 
-ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
-	$(MAKE) eco-model-check
+ci-function: kcbf14-function kcbf14-model-check
 
-ci-derivative: kcbfc-function
+ci-derivative: kcbfc-function-full
 
 ci-layout: kcbfc-layout-checks
 

@@ -25,9 +25,9 @@ KCBFC_VARS     = NUM_CORES=$(KCBFC_CORES) SYNTH_DIR=$(KCBFC_DIR)/synth LAYOUT_DI
                  LAYOUT_CTS_HOOKS="flow/clock_repair.tcl" \
                  LAYOUT_ROUTE_HOOKS="flow/grade_route.tcl flow/spare_groups.tcl flow/route_capacity.tcl"
 
-ECO_PATCHES_kcbfc = eco/eco1.patch eco/eco2.patch
+ECO_PATCHES_kcbfc = eco/eco1.patch eco/eco2.patch eco/eco3.patch
 
-.PHONY: kcbfc-design kcbfc-function kcbfc-synth kcbfc-floorplan kcbfc-place kcbfc-cts kcbfc-grt \
+.PHONY: kcbfc-design kcbfc-function kcbfc-function-full kcbfc-synth kcbfc-floorplan kcbfc-place kcbfc-cts kcbfc-grt \
         kcbfc-timing kcbfc-cts-timing kcbfc-grt-timing kcbfc-route kcbfc-trial-signoff
 
 kcbfc-design: $(KCBFC_DESIGN)
@@ -35,9 +35,14 @@ kcbfc-design: $(KCBFC_DESIGN)
 $(KCBFC_DESIGN): $(ECO_PATCHES_kcbfc) design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py)
 	$(MAKE) ECO=kcbfc ECO_DIR=$(KCBFC_SOURCE) eco-source
 
-# Lock, design and bench of the derivative's RTL
+# Lock, design and bench of the derivative's RTL, and with mutants and
+# coverage
 kcbfc-function: $(KCBFC_DESIGN)
 	$(SIGNOFF) run signoff/kcbfc.toml --only lock,design,bench --out $(BUILD)/signoff/kcbfc_function
+
+kcbfc-function-full: $(KCBFC_DESIGN)
+	$(SIGNOFF) run signoff/kcbfc.toml --only lock,design,bench,mutants,coverage \
+	  --out $(BUILD)/signoff/kcbfc_function
 
 # ---------------------------------------------------------------- layout
 # KCBF_GRADE=100 gives the constraints the release's 100 MHz clocks.
@@ -163,3 +168,35 @@ kcbfc-spares-damaged:
 	  || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "the damaged layout did not fail the check (exit $$status)"; exit 1; fi
 	@echo "the damaged layout failed the check, as it must"
+
+# ---------------------------------------------------------------- sign-off
+# The whole sign-off, then the project's own checks of the routed layout on
+# that run's parasitics, with their damaged inputs. The frozen check reads
+# release 1.2's layout, which is built first.
+KCBFC_BENCH_RTL  = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(KCBFC_DESIGN)'))['files']))")
+KCBFC_OWN_VARS   = $(KCBFC_LAYOUT_VARS) LAYOUT_DEFS=$(KCBFC_LAYOUT)/def SIGNOFF_DIR=$(KCBFC_SIGNOFF) \
+                   CLOCK_CHECK_DIR=$(KCBFC_DIR)/clock_check FILL_CHECK_DIR=$(KCBFC_DIR)/fill_timing \
+                   TM2_CHECK_DIR=$(KCBFC_DIR)/tm2_check TM2_DAMAGED_DIR=$(KCBFC_DIR)/tm2_check_damaged \
+                   UTIL_CHECK_DIR=$(KCBFC_DIR)/util_check SCAN_NETLIST=$(KCBFC_RESULTS)/6_final.v \
+                   SCAN_FLUSH_DIR=$(KCBFC_DIR)/scan_flush SCAN_DAMAGED_DIR=$(KCBFC_DIR)/scan_flush_damaged \
+                   XCHECK_DIR=$(KCBFC_DIR)/xcheck XCHECK_BAD_DIR=$(KCBFC_DIR)/xcheck_damaged \
+                   XCHECK_RTL_DIR=$(KCBFC_SOURCE)/src/rtl PADS_DIR=$(KCBFC_DIR)/pads \
+                   BENCH_RTL="$(KCBFC_BENCH_RTL)" \
+                   BENCH_MODELS="$(KCBFC_SOURCE)/src/tb/models/kit_cells.sv $(filter-out tb/models/kit_cells.sv,$(BENCH_MODELS))"
+
+.PHONY: kcbfc-signoff kcbfc-checks
+
+kcbfc-signoff: kcbfc-design
+	$(MAKE) kcbfc-route
+	$(MAKE) ECO=eco2 eco-finish
+	status=0; \
+	$(SIGNOFF) run signoff/kcbfc.toml --out $(KCBFC_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k kcbfc-checks || status=1; \
+	exit $$status
+
+kcbfc-checks: kcbfc-design
+	status=0; \
+	$(MAKE) -k $(KCBFC_OWN_VARS) own-checks own-checks-damaged || status=1; \
+	$(MAKE) kcbfc-trial-checks KCBFC_TRIAL_DIR=$(KCBFC_SIGNOFF) || status=1; \
+	$(MAKE) kcbfc-layout-checks || status=1; \
+	exit $$status
