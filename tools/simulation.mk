@@ -202,8 +202,8 @@ bench-damaged:
 	exit $$status
 
 # ---------------------------------------------------------------- four-state bench
-# The bench's twelve runs in Poppy's four-state simulator, whose
-# concurrent assertions include the history RAMs' port check, on the
+# The bench's fifteen tests in Poppy's four-state simulator, whose
+# concurrent assertions include the RAM wrappers' port checks, on the
 # sources of design file FOUR_STATE_DESIGN at 8 ns. Each run takes its test
 # name alone, without the Verilator options of the design file. A run
 # passes with BENCH PASS, no BENCH FAIL and no failed assertion. The
@@ -211,7 +211,7 @@ bench-damaged:
 # addresses port A's word, and must fail the port check.
 FOUR_STATE_DIR    ?= $(BUILD)/four_state
 FOUR_STATE_RUNS   ?= workload clocks resets ring errors shared markers rails silent_then_growing \
-                     tune_leak image excite
+                     tune_leak image excite table_jump fit_limits trigger_reset
 FOUR_STATE_DESIGN ?= $(BUILD)/kcbf125/design.json
 
 define four-state-run
