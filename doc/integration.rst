@@ -55,9 +55,11 @@ Reset               Clears                                 Minimum length
 At power-up ``rst_n`` is held low until both supplies and both clocks are
 stable, then for at least 1 us more. The core reset is written over the
 ring and cleared by the next frame, which cannot come sooner than 13 rclk
-cycles later. Core accesses are answered ``RESET`` while it is set and for
-16 rclk cycles after it is cleared. Software then writes the
-configuration and the offset table as in section 8.
+cycles later. A core access decided (at the rclk edge that takes its last
+WDATA nibble) while the bit is set, or at one of the 16 rclk edges after
+the edge that clears it, is answered ``RESET``. One decided later is passed
+on. Software then writes the configuration and the offset table as in
+section 8.
 
 4. Modes and constraints
 ========================
@@ -139,7 +141,8 @@ between the rows, and the pad ring with its bond pads surrounds the core.
 * ``rclk`` and the ring pins chain the three chips: each chip's
   ``rclk_out``, ``ring_dout`` and ``ring_fout`` drive the next chip's
   ``rclk``, ``ring_din`` and ``ring_fin``, and the last chip returns to the
-  controller.
+  controller. ``rclk`` may stop between frames (Kangasala-CBF interface,
+  section 2.1).
 * ``test_mode`` and ``scan_en`` are tied low in operation.
 
 The timing of every interface at the pins, as signed off, is in the pad

@@ -86,7 +86,8 @@ first. ``ring_fin`` is high with nibble 0 and low otherwise. Each chip
 registers ``ring_din`` and ``ring_fin`` on the rising edge of ``rclk`` and
 drives them one cycle later on ``ring_dout`` and ``ring_fout``, changed
 only where the table below says so. Between frames the nibbles are
-forwarded unchanged.
+forwarded unchanged. rclk may stop between frames, and the ring resumes at
+its next edge.
 
 ======  ===========  ============================================================
 Nibble  Field        Use
@@ -164,7 +165,7 @@ Address          Name                 Type    Reset       Fields
                                                           bit 8 REALIGN (reads 0)
 0x003            STATUS               RO/W1C  0           bit 0 ALIGNED, bit 1 MARKER_ERR (write 1 clears),
                                                           bit 2 CAPTURE_BUSY, bit 3 XFORM_BUSY,
-                                                          bit 4 FIT_BUSY, bit 5 TABLE_BUSY
+                                                          bit 4 FIT_BUSY, bit 5 TABLE_BUSY (note 4)
 0x004            REVISION             RO      0x00000102  bits 15:8 MAJOR, bits 7:0 MINOR (note 2)
 0x005            MARKER_ERRORS        RO      0           bits 15:0, saturating
 0x006            TRIGGER_IGNORED      RO      0           bits 15:0, saturating
@@ -174,9 +175,10 @@ Address          Name                 Type    Reset       Fields
 0x00A            XFORM_CYCLES         RO      0           bits 15:0, last capture
 0x00B            RESULT_SEQ           RO      0           bits 15:0, wrapping
 0x00C            RESULT_VALID         RO      0           bit m: slot m of the current bank is valid
-0x00D            CLOCK_PHASE          RO      0           bits 1:0: phase counter at the last marker
+0x00D            CLOCK_PHASE          RO      0           bits 1:0: phase counter as the last marker was
+                                                          loaded (datasheet, 4.2)
 0x010-0x017      FIR_COEF0-7          RW      0           bits 15:0, two's complement
-0x018, 0x01A     EXC_FREQ0, 1         RW      0           bits 23:16 mode, bits 15:0 tune
+0x018, 0x01A     EXC_FREQ0, 1         RW      0           bits 23:16 mode (note 5), bits 15:0 tune
 0x019, 0x01B     EXC_AMP0, 1          RW      0           bits 11:0, unsigned
 0x01C            EXC_BURST            RW      0           bits 15:0, turns
 0x01D            CAPTURE_INTERVAL     RW      note 1      bits 15:0, turns
@@ -186,7 +188,7 @@ Address          Name                 Type    Reset       Fields
 0x021            FIT_P_MIN            RW      0x0004      bits 15:0, P in units of 2^-44
 0x022            FIT_P_MAX            RW      0xFFFF      bits 15:0
 0x023            FIT_P_INIT           RW      0x4000      bits 15:0
-0x040-0x05F      MODE_TABLE0-31       RW      m           bits 7:0, mode number 0 to 175 of slot m
+0x040-0x05F      MODE_TABLE0-31       RW      m           bits 7:0, mode number of slot m (note 5)
 0x100-0x1FF      OFFSET_TABLE0-255    WO      0           bits 13:0 as the table word, reads 0
 0x200-0x21F      RESULT_RE0-31        RO      0           λ real part, 24 bits sign-extended, 22 fraction bits
 0x220-0x23F      RESULT_IM0-31        RO      0           λ imaginary part, as RESULT_RE
@@ -224,12 +226,23 @@ of ``CTRL``. A write of ``CTRL`` counts with the ``FB_TRIP`` value that it
 writes: written together with ``FB_ON`` = 1 while ``MARKER_ERR`` is 1,
 ``FB_TRIP`` = 1 leaves ``FB_ON`` at 0, and ``FB_TRIP`` = 0 lets it take.
 
+Note 4: ``CAPTURE_BUSY`` is 1 from the turn start at which a capture
+starts until its last sample, or until the sample at which it is aborted.
+``XFORM_BUSY`` is 1 from the start of a transform's set-up until its drain
+ends, six hclk edges after the release of its RAM (datasheet, 5.2).
+``FIT_BUSY`` is 1 from the first qclk edge after a set of envelopes
+arrives until the fit has finished that set, so it is 0 between the sets
+of a capture. After the last set of a capture it stays 1 until the bank
+switch that publishes the results.
+
+Note 5: A mode number above 175 is stored as written and enters the step
+formula of the datasheet (section 4.5) as written.
+
 The configuration registers are read by the bclk logic at the start of
 every turn, so all bunches of a turn use one set. ``MODE_TABLE``,
 ``TUNE`` and the ``FIT_*`` registers written while a capture is
 transformed or fitted may be used for part of that capture, and are fully
-used from the next one. Fields read back zero-extended, and a
-``MODE_TABLE`` entry above 175 is stored as written.
+used from the next one. Fields read back zero-extended.
 
 4. Shared resources
 ===================
@@ -243,9 +256,11 @@ fixed as below.
 =======================================  ===================================================================
 Requests that meet                       Outcome
 =======================================  ===================================================================
-Offset table: ring write and front-end   The write waits in the pending slot and goes to port A in the
-read of the same word                    cycle after port B read that word. The read of that turn gets the
-                                         old word, the next turn's read the new one.
+Offset table: ring write and front-end   The write waits in the pending slot. While the counter is ALIGNED
+read of the same word                    it goes to port A in the cycle after port B read that word, so the
+                                         read of that turn gets the old word and the next turn's read the
+                                         new one. Outside ALIGNED it goes at once, in the first cycle in
+                                         which port B does not read that word.
 Offset table: two ring writes            The second is held by the register file until the slot is empty.
 Offset table: ring write during the      The write waits until the clear has ended, then as above.
 clear after reset
@@ -253,15 +268,28 @@ Fit RAM: engine and ring result read     The engine goes first. The read is serv
                                          and returns the current bank, which the engine never writes.
 Fit RAM: publication and ring read       A read before the bank switch returns the old set, one after it
                                          the new set. ``RESULT_SEQ`` tells the sets apart.
-Trigger during a capture                 Ignored and counted in ``TRIGGER_IGNORED``.
-Capture due while its RAM is held        Skipped and counted in ``OVERRUNS``.
+Trigger edges between two turn starts    They count as one trigger at the later turn start. It starts one
+                                         capture, or, outside ALIGNED, is dropped and counted once in
+                                         ``TRIGGER_IGNORED``.
+Trigger and the turn start at which a    The trigger is taken by that capture and not counted.
+due capture starts
+Trigger during a capture                 Every edge from the turn start at which the capture starts is
+                                         ignored and counted in ``TRIGGER_IGNORED``.
+Trigger edge and ``rst_n`` or a core     An edge before or during the reset is discarded, and a level held
+reset                                    across the release is no edge (datasheet, 3.2).
+Automatic capture due while another      Skipped and counted in ``OVERRUNS``.
+capture runs, or any capture due while
+its RAM is held
 Marker error or counter move during      The capture is aborted, counted in ``CAPTURE_ABORTS`` and never
 a capture                                transformed.
+``REALIGN`` and the marker check at the  ``REALIGN`` applies after the check: an error there counts as
+edge where it takes effect               usual, the sample checked there is in SEEK, and the next marker
+                                         loads the counter.
 Ring access while the core is in reset   Answered RESET, not done.
 Ring access after a time-out, before     Answered BUSY, not done.
 the late answer
-Ring write to CTRL.REALIGN while         The counter returns to SEEK, the running capture is aborted.
-a capture runs
+Ring write to CTRL.REALIGN while         The counter returns to SEEK, and the running capture is aborted and
+a capture runs                           counted in ``CAPTURE_ABORTS``.
 Register write and the turn start        The turn start is the configuration copy at edge -4 of the
                                          bunch-0 sample (datasheet, 4.5). A write answered at a qclk edge
                                          before it is used from that turn, otherwise from the next.
@@ -291,6 +319,7 @@ Read of ``CTRL`` during the core reset   Answered RESET, not done. The first rea
 -----------------------
 
 A write to ``OFFSET_TABLE`` is answered OK once it is in the front end's
-pending slot. It reaches the RAM within 177 bclk cycles. Status bit
+pending slot. It reaches the RAM within 177 bclk cycles of entering the
+slot, whatever the bunch counter does (datasheet, 4.3). Status bit
 ``TABLE_BUSY`` is 1 while a table write is pending or the clear after reset
 is running.

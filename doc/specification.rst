@@ -182,9 +182,10 @@ is asserted the phase counter is held at 0, so hclk and qclk do not pulse.
 The core reset bit is register ``CORE_RESET`` of the ring interface. While
 it is 1, the bclk reset synchronizer is held in reset, so the bclk, hclk and
 qclk logic is reset while the ring interface keeps running. The ring
-interface keeps answering accesses to its own registers. Every access to
-the core while the core reset bit is set, and for 16 rclk cycles after it is
-cleared, is answered with status ``RESET`` and is not passed on.
+interface keeps answering accesses to its own registers. A core access
+that is decided (section 7.2) while the core reset bit is set, or at one of
+the 16 rclk edges after the edge that cleared it, is answered with status
+``RESET`` and is not passed on. One decided at a later edge is passed on.
 
 The bit is written at the rclk edge that takes the last WDATA nibble of a
 frame (section 7.2). Since ``ring_fin`` inside a frame starts a new one
@@ -216,10 +217,18 @@ After ``rst_n`` or a core reset every counter, status bit and handshake
 toggle of the reset logic is 0 and every configuration register takes its
 reset value from the register map. The bunch counter is not aligned, so
 the DAC word is 0, no history is written and no capture starts until the
-counter is aligned again (section 4.2). The offset table is cleared to 0
-to offset 0 with both enables on by the front end in the first 177 bclk
-cycles after the reset (section 4.3). The fit marks every mode slot for reload (section 6.4), and the
+counter is aligned again (section 4.2). The front end sets the offset
+table to offset 0 with both enables on in the first 177 bclk cycles after
+the reset, and markers are not seen while it does so (sections 4.2 and
+4.3). The fit marks every mode slot for reload (section 6.4), and the
 published valid bits are 0.
+
+A trigger edge that comes before or during the reset is discarded. Both
+trigger inputs are sampled at every rising bclk edge from edge 1 of
+section 2.2 on, and a rising edge is a sample of 1 that follows a sample
+of 0. An input that rises before edge 1, or is held high across the
+release, therefore gives no edge until it has been low, and an input that
+is low at edge 1 and rises later is counted.
 
 4. Front end, filter and drive
 ==============================
@@ -270,24 +279,32 @@ states.
 ==========  ==========================================================  ===================
 State       Leaves when                                                 Drive and history
 ==========  ==========================================================  ===================
-SEEK        a marker is seen: the counter is loaded so that the         held at 0
-            marker's sample is bunch 0, and the state becomes CHECK
+SEEK        a marker is seen outside the table clear after a reset:     held at 0
+            the counter is loaded so that the marker's sample is
+            bunch 0, and the state becomes CHECK
 CHECK       the next marker is seen at count 0: state ALIGNED.          held at 0
             A marker at another count loads the counter again.
 ALIGNED     see below                                                   running
 ==========  ==========================================================  ===================
 
 Reset and the ``REALIGN`` command of the control register put the counter
-in SEEK. In ALIGNED a marker at count 0 is correct. A marker at another
-count, or count 0 passing without a marker, is a marker error: the sticky
-status bit ``MARKER_ERR`` is set, ``MARKER_ERRORS`` counts, and a running
-capture is aborted (section 5.1). When a marker is seen at the same nonzero
-count c on two consecutive turns, the counter is moved so that this
-position becomes bunch 0 and the state becomes CHECK. A missing marker
-alone never moves the counter. The marker that moves the counter is also
-counted as an error. The front end keeps the count of the last wrong
-marker until the next turn, and entering ALIGNED clears it. In CHECK a
-count 0 without a marker is not an error.
+in SEEK. Markers are not seen while the table clear after a reset runs
+(section 4.3). A marker counts only if the ADC registers load it (edge 1
+of section 4.1) at the 176th rising bclk edge after the reset or later,
+counted as in section 2.2. A marker in the first 175 cycles is lost, so
+the counter aligns at the second marker after the clear, one turn later
+than it would without the clear.
+
+In ALIGNED a marker at count 0 is correct. A marker at another count (a
+wrong marker), or count 0 passing without a marker, is a marker error: the
+sticky status bit ``MARKER_ERR`` is set, ``MARKER_ERRORS`` counts, and a
+running capture is aborted (section 5.1). A wrong marker moves the counter
+when the last wrong marker before it came exactly one turn earlier, at the
+same count. The counter is then moved so that its sample becomes bunch 0,
+and the state becomes CHECK. Two wrong markers in every turn therefore
+never move it. A missing marker alone never moves the counter. The marker
+that moves the counter is also counted as an error. In CHECK a count 0
+without a marker is not an error.
 
 The state that applies to a sample is the state after that sample's own
 marker was checked. So the sample whose marker loads the counter is bunch
@@ -295,9 +312,15 @@ marker was checked. So the sample whose marker loads the counter is bunch
 the first aligned turn. A marker error leaves that sample in ALIGNED, and
 the sample whose marker moves the counter is bunch 0 in CHECK.
 
-The front end also keeps the value of ``phase`` (section 2.2) at the last
-marker in register ``CLOCK_PHASE``, so the relation between the turn and
-the hclk and qclk edges can be read.
+``REALIGN`` takes effect at the bclk edge after the qclk edge that answers
+its write, and applies after the marker check at that edge: an error there
+counts as usual, the sample checked there is in SEEK, and the next marker
+loads the counter.
+
+The front end also keeps in register ``CLOCK_PHASE`` the value that
+``phase`` (section 2.2) holds after edge 1 of the last marker's sample
+(section 4.1), the edge at which the ADC registers load the marker. The
+relation between the turn and the hclk and qclk edges can thus be read.
 
 In SEEK and CHECK the DAC word is 0, no history word is written, no
 capture starts and the fill count is 0. A move therefore restarts the mute
@@ -319,15 +342,21 @@ Bits   Field
 
 Port B is read once per bclk cycle, for the bunch whose sample arrives a
 fixed number of cycles later. A table write from the register interface is
-held in one pending slot and is written on port A in the cycle just after
-port B read that address, which leaves 175 cycles before the next read.
-The RAM wrapper asserts that the two ports never address one word in one
-cycle. A write to an address above 175 is written in the first cycle. A
-second table write waits until the slot is empty, at most 177 bclk cycles.
+held in one pending slot. While the counter is ALIGNED the write goes to
+port A in the cycle just after port B read that address, which leaves 175
+cycles before the next read. While it is not ALIGNED the count can jump,
+so the write goes at once, in the first cycle in which port B does not
+read that word. A write to an address above 175 is written in the first
+cycle. Every table write therefore reaches the RAM within 177 bclk cycles
+after it enters the slot. The RAM wrapper asserts that the two ports never
+address one word in one cycle. A second table write waits until the slot
+is empty.
 
 After a reset the front end writes 0x3000 (offset 0, both enables on) to
-words 0 to 175 by the same rule, so the table is defined 177 cycles after
-the reset ends. Table writes from the ring wait for this clear.
+words 0 to 175, each in the cycle after port B read it, so the table is
+defined 177 cycles after the reset ends. Markers are not seen during this
+clear (section 4.2), so the count runs in order. Table writes from the
+ring wait for this clear.
 
 A disabled bunch is measured as usual. Its x is written to the history and
 the capture. ``FB_EN`` = 0 removes only the filter term from its DAC word,
@@ -364,12 +393,14 @@ Each excitation e (0 and 1) has a 24-bit phase accumulator that steps by
 
     step = ((mode * 65536 + tune) * 1525201) >> 20
 
-per bclk cycle, where mode (0 to 175) and tune (16-bit fraction of a turn)
+per bclk cycle, where mode (8 bits) and tune (16-bit fraction of a turn)
 are the fields of ``EXC_FREQ`` e. The step is the fraction (mode + tune /
-65536) / 176 of a turn in units of 2^-24. The accumulator is 0 while the
-excitation is inactive or the counter is not ALIGNED. The sample of bunch
-0 of the first turn in which both hold uses phase 0, and every later
-sample the previous phase plus the step, modulo 2^24. The excitation value is
+65536) / 176 of a turn in units of 2^-24. A mode number above 175 enters
+the formula as written, and the step is kept modulo 2^24. The accumulator
+is 0 while the excitation is inactive or the counter is not ALIGNED. The
+sample of bunch 0 of the first turn in which both hold uses phase 0, and
+every later sample the previous phase plus the step, modulo 2^24. The
+excitation value is
 
     s = SINE(phase[23:14])
     v = (s * EXC_AMP) >> 11
@@ -381,6 +412,10 @@ An excitation is active while ``EXC_ON`` e of the control register is 1,
 and also for ``EXC_BURST`` turns after a rising edge of ``trig_excite``
 (synchronized, taking effect at the next start of a turn). A burst
 activates both excitations, and a new trigger edge restarts its count.
+Its length is the configuration copy's ``EXC_BURST`` at the turn start
+where the edge takes effect, and a later write changes only later bursts.
+A burst counts every turn start from the one at which it takes effect,
+aligned or not. Section 3.2 gives which edges count after a reset.
 ``EXC_EN`` = 0 does not stop the phase accumulator.
 
 The DAC word of a sample of bunch b is
@@ -399,7 +434,9 @@ uses the copy for the 176 samples from that bunch 0 on. The filter and
 the capture take their copies from the same load pulse. The copy is the turn
 start of the register map: a write answered at a qclk edge before edge -4
 of a bunch-0 sample is used from that turn, a write answered at that edge
-or later from the next one.
+or later from the next one. The bunch-0 sample is the one that the count
+predicts before the marker check at edge -4, so a marker that loads or
+moves the counter at that edge does not cancel the copy.
 
 4.6 Latency
 -----------
@@ -438,8 +475,8 @@ at most 191 cycles, and 181 when the marker is missing. The DAC samples
 it half a cycle later (section 4.6). Every sample before m still has the
 filter term where ``FB_EN`` is set, computed with the bunch count as it
 stands; the counter is not moved by a single marker error (section 4.2).
-A marker seen at the same wrong count on two turns moves the counter to
-CHECK, where the DAC word is 0 whatever ``FB_ON`` holds.
+A wrong marker that moves the counter (section 4.2) puts it in CHECK,
+where the DAC word is 0 whatever ``FB_ON`` holds.
 
 ``FB_TRIP`` is a register of the register file that release 1.2 builds
 from a spare flop (section 11.4). No spare flop has a scan input, so it
@@ -467,22 +504,33 @@ A capture starts at the start of a turn when the counter is ALIGNED and
 
 The capture schedule counts turn starts in ALIGNED only. It restarts
 when the counter leaves ALIGNED or ``CAPTURE_AUTO`` is 0, so the first
-capture after an alignment is due at the first aligned turn. A trigger
-that meets a turn start outside ALIGNED is dropped and counted in
-``TRIGGER_IGNORED``. The marker check of a sample comes before the
-capture start, so an error on a bunch-0 sample does not abort a capture
-that starts with that sample. An aborted or skipped capture leaves the RAM
-choice unchanged.
+capture after an alignment is due at the first aligned turn. The marker
+check of a sample comes before the capture start, so an error on a
+bunch-0 sample does not abort a capture that starts with that sample. An
+aborted or skipped capture leaves the RAM choice unchanged.
 
-A trigger during a capture is ignored and counted in ``TRIGGER_IGNORED``.
-A capture that is due while its RAM is still held by the transform is
-skipped and counted in ``OVERRUNS``. A marker error or a counter move
-during a capture aborts it: the RAM is not passed to the transform and the
-abort is counted in ``CAPTURE_ABORTS``. A capture that completes is handed
-to the transform and counted in ``CAPTURES``.
+Trigger edges that arrive between two turn starts count as one trigger at
+the later one. It starts one capture, or, outside ALIGNED, is dropped and
+counted once in ``TRIGGER_IGNORED``. A trigger that meets the turn start
+at which a due capture starts is taken by that capture and not counted.
+During a capture, from the turn start at which it starts, every edge is
+counted in ``TRIGGER_IGNORED``. Section 3.2 gives which edges count after
+a reset.
+
+An automatic capture that falls due while another capture runs, and a
+capture by schedule or by trigger whose RAM is still held by the
+transform, is skipped and counted in ``OVERRUNS``. A marker error, a
+counter move or ``REALIGN`` during a capture aborts it: the RAM is not
+passed to the transform and the abort is counted in ``CAPTURE_ABORTS``. A
+capture that completes is handed to the transform and counted in
+``CAPTURES``.
 
 The reset value of ``CAPTURE_INTERVAL`` follows the lane count: 320, 224,
-160 and 144 turns for 2, 3, 4 and 5 lanes. Software may write larger values.
+160 and 144 turns for 2, 3, 4 and 5 lanes. Any value can be written, and
+0 acts as 1. A written value applies from the next capture that falls due,
+and the running interval keeps the value taken when its capture fell due.
+With values under the reset value, captures that fall due while both RAMs
+are held are skipped and counted in ``OVERRUNS``.
 
 5.2 Transform
 -------------
@@ -503,10 +551,12 @@ two 24-bit values. A group takes 1,408 hclk cycles and a capture
 groups. Slots beyond 31 in the last group are computed with mode 0 and
 dropped by the fit. The lane steps of a group are computed during the
 previous group, and those of the first group in a set-up of 24 L + 1
-hclk cycles before the first read. The RAM is released three hclk edges
-after its last read is issued. The
-register ``XFORM_CYCLES`` holds the hclk cycles from the first to the last
-multiply-accumulate of the last capture, inclusive.
+hclk cycles before the first read. The RAM is released at the fourth
+hclk edge after the edge that registers its last read address. A capture
+that completes while the engine transforms the other RAM waits, and its
+set-up starts at the seventh hclk edge (14 bclk cycles) after that RAM is
+released. The register ``XFORM_CYCLES`` holds the hclk cycles from the
+first to the last multiply-accumulate of the last capture, inclusive.
 
 Once the last group has been read the RAM is released for the next capture.
 
@@ -542,21 +592,35 @@ For t = 2 to 7 the fit runs one update with z0 = zf(t-1) and z1 = zf(t)::
     k  = P' conj(z0)
     λ' = λ + k (z1 - λ z0)
 
-ρ is ``FIT_RHO`` as an unsigned fraction of 2^16. Before the update z0 and
-z1 are scaled together by a power of two so that the leading one of the
-larger of \|Re z0\| and \|Im z0\| lies at bit 14. The scaled z0 is rounded
-down to 16 bits and z1 is saturated to 18 bits. P is held in this
-normalized scale, in units of 2^-44.
+ρ is ``FIT_RHO`` as an unsigned fraction of 2^16. λ is kept as two 24-bit
+two's complement values with 22 fraction bits, so its range is -2 to
+2 - 2^-22, and P is a 16-bit unsigned value in units of 2^-44 of the
+normalized scale of step 1. The fit evaluates the update in integers by
+the steps below, and these steps define λ' and P' exactly. Every shift is
+arithmetic and rounds towards minus infinity, and a step written for a
+complex value applies to its real and imaginary parts alike. sat18 and
+sat24 clamp to the two's complement range of 18 and 24 bits.
 
-The update is skipped, and λ and P kept, when \|z0\|^2 in envelope units is
-below ``FIT_THRESHOLD`` * 2^16 or z0 is 0. The RTL compares the scaled z0
-with the threshold, which is exact for small z0 and within 2^-13 of the
-value otherwise. P' is computed as floor(P * 2^24 / D), where D = ρ *
-2^24 + P \|z0\|^2 2^-20 is truncated to an integer, and is held between
-``FIT_P_MIN`` and ``FIT_P_MAX`` before k is formed. If ``FIT_P_MIN``
-exceeds ``FIT_P_MAX`` the minimum wins. λ is kept as two 24-bit two's
-complement values with 22 fraction bits, each saturated to the range -2
-to 2 - 2^-22.
+1. Normalization. s is the bit position of the leading one of the larger
+   of \|Re zf(t-1)\| and \|Im zf(t-1)\|, or 0 if zf(t-1) is 0. Then
+   z0 = (zf(t-1) * 2^14) >> s, which fits in 16 bits, and
+   z1 = sat18((zf(t) * 2^14) >> s). The leading one of the larger part of
+   z0 lies at bit 14.
+2. Threshold. With E = (Re z0)^2 + (Im z0)^2, the update is skipped, and λ
+   and P kept, when z0 is 0, when s <= 14 and ``FIT_THRESHOLD`` is not 0,
+   or when 15 <= s <= 32 and E < ``FIT_THRESHOLD`` * 2^(66 - 2 s). This
+   stands for \|zf(t-1)\|^2 < ``FIT_THRESHOLD`` * 2^16 in envelope units,
+   exactly for small z0 and within 2^-13 of the value otherwise. An update
+   that is not skipped is accepted.
+3. Gain. D = ``FIT_RHO`` * 2^8 + ((P * (E >> 8)) >> 12), Q = floor(P * 2^24
+   / D) and P' = max(``FIT_P_MIN``, min(Q, ``FIT_P_MAX``)), so the minimum
+   wins if ``FIT_P_MIN`` exceeds ``FIT_P_MAX``. With D = 0 (``FIT_RHO`` 0 and
+   P 0) the quotient saturates at 2^18 - 1, P' is limited as any quotient
+   is, and the update is accepted unless step 2 skips it.
+4. Residual. e = 16 z1 - ((λ z0) >> 18), with the complex product λ z0
+   formed exactly.
+5. Gradient. g = (conj(z0) e) >> 14, with the product formed exactly.
+6. Ratio. λ' = sat24(λ + ((P' g) >> 12)).
 
 The engine uses two multipliers on a fixed schedule and a divider of three
 bits a cycle. It starts an update every T = 16 qclk cycles, so a set of L
@@ -564,9 +628,10 @@ envelopes takes 4 + 16 L cycles, 68 for four lanes, within the 88 qclk
 cycles between sets. The fit of a capture therefore ends before the next
 capture's envelopes arrive, and an assertion in the fit checks it.
 
-The reference model computes the same update in floating point. The
-fixed-point RTL must agree with it within 2^-8 in each part of λ once the
-valid bit is set.
+The RTL must give exactly the λ' and P' of these steps. The reference
+model computes the update in floating point, without these roundings. It
+is no bound on the RTL, since with noisy envelopes a part of λ can differ
+from the fixed-point result by more than 2^-8.
 
 6.4 Slot reload and publication
 -------------------------------
