@@ -166,7 +166,7 @@ Address          Name                 Type    Reset       Fields
 0x003            STATUS               RO/W1C  0           bit 0 ALIGNED, bit 1 MARKER_ERR (write 1 clears),
                                                           bit 2 CAPTURE_BUSY, bit 3 XFORM_BUSY,
                                                           bit 4 FIT_BUSY, bit 5 TABLE_BUSY (note 4)
-0x004            REVISION             RO      0x00000102  bits 15:8 MAJOR, bits 7:0 MINOR (note 2)
+0x004            REVISION             RO      0x00000104  bits 15:8 MAJOR, bits 7:0 MINOR (note 2)
 0x005            MARKER_ERRORS        RO      0           bits 15:0, saturating
 0x006            TRIGGER_IGNORED      RO      0           bits 15:0, saturating
 0x007            OVERRUNS             RO      0           bits 15:0, saturating
@@ -201,9 +201,12 @@ Address          Name                 Type    Reset       Fields
 Note 1: 320, 224, 160 or 144 for 2, 3, 4 or 5 lanes.
 
 Note 2: ``REVISION`` exists from release 1.1 on. It reads 0x00000101
-(1.1) on a release 1.1 die and 0x00000102 (1.2) on a release 1.2 die. On
-a release 1.0 die address 0x004 is not mapped and answers BAD_ADDR, so
-software tells the three apart by the status and value of that read. The
+(1.1) on a release 1.1 die, 0x00000102 (1.2) on a release 1.2 die and on
+the 125 MHz grade of release 1.3, and 0x00000104 (1.4) on a release 1.4
+die, on the 125 MHz grade of release 1.5 and on the compact derivative.
+On a release 1.0 die address 0x004 is not mapped and answers BAD_ADDR, so
+software tells the releases apart by the status and value of that read,
+and the grades by the part marking. The
 value is set by tie cells in the layout and is not a register: it reads
 the same right after ``rst_n`` and after a core reset. Like every
 read-only register, a write to it is ignored and answered OK, and during

@@ -60,18 +60,22 @@ the ADC registers moved from the falling edge to the rising edge (4.1).
 1.3 Releases and ECOs
 ---------------------
 
-Release 1.0 is the design as frozen above. From release 1.0 on the chip
-changes only by ECOs on the routed release database, so that its
-placement, clock trees and timing are kept and only what a change touches
-is placed and routed again. The frozen RTL, testbench and scripts stay as
-they are, and ``make`` still rebuilds the release 1.0 database. An ECO's RTL
-and testbench changes are a patch in ``eco/`` that ``make`` applies to a
-copy of the frozen sources. The ECO itself is a scripted stage on the
-rebuilt release database, and it has a sign-off configuration of its own
-with the same limits and a check that the release placement, pins, outline
-and clock trees are unchanged.
+Release 1.0 is the design as frozen above. The frozen RTL, testbench and
+scripts stay as they are, and ``make`` still rebuilds the release 1.0
+database. Every later change is a patch in ``eco/`` that ``make`` applies
+to a copy of the frozen sources. A change that the spare cells can carry
+is an ECO, a scripted stage on the rebuilt release database, so that its
+placement, clock trees and timing are kept and only what the change
+touches is placed and routed again. Each ECO has a sign-off configuration
+of its own with the same limits and a check that the release placement,
+pins, outline and clock trees are unchanged. A change that needs more
+logic than the spare cells hold is synthesized afresh and laid out with
+release 1.0's scripts on release 1.2's pad ring, and its sign-off checks
+that the ports, pins, pad order and outline are release 1.2's.
 
-The releases are listed below.
+The releases of the 100 MHz part are listed below. The 125 MHz grade
+(section 13) and the compact derivative (section 14) take the function of
+the latest release.
 
 =======  =====  =====================================================  =============
 Release  ECO    Change                                                 Base layers
@@ -82,10 +86,19 @@ Release  ECO    Change                                                 Base laye
 1.2      2      ``CTRL.FB_TRIP`` feedback trip (4.7), ``REVISION``     unchanged
                 reads 1.2; built from spare cells and the revision
                 tie cells by changes of Metal1 to Metal5 alone
+1.4      \-     table writes while the counter is not aligned          new
+                (4.3), ``FIT_P_MIN`` above ``FIT_P_MAX`` (6.3),
+                trigger inputs held across a reset (3.2),
+                ``REVISION`` reads 1.4; a new layout with the spare
+                groups of 11.4
 =======  =====  =====================================================  =============
 
-ECO 1 is the last change that may add cells. Later ECOs are metal-only and
-use the spare cells that it placed, or the tie cells of ``REVISION``.
+ECO 1 is the last ECO that added cells. ECOs on release 1.1 and later are
+metal-only and use the spare cells that it placed, or the tie cells of
+``REVISION``. Release 1.4's fixes need two registers for each trigger input
+and a 16-bit comparator in the fit, more than the spare cells hold near
+the logic they change, so release 1.4 is a new layout. Release 1.3 is the
+125 MHz grade of release 1.2 (section 13).
 
 2. Clocking
 ===========
@@ -702,8 +715,9 @@ arrives. ``RING_TIMEOUTS`` and ``CORE_RESET`` are cleared only by
 
 From release 1.1 the register file answers ``REVISION`` at address 0x004
 (interface document, 3.1). Bits 15:8 hold MAJOR and bits 7:0 MINOR, 1 and
-1 on release 1.1 and 1 and 2 on release 1.2, so the register reads
-0x00000101 or 0x00000102 from ``rst_n`` on and after a core reset. Its bits are not stored: the wrapper
+1 on release 1.1, 1 and 2 on release 1.2 and 1 and 4 on release 1.4, so
+the register reads 0x00000101, 0x00000102 or 0x00000104 from ``rst_n`` on
+and after a core reset. Its bits are not stored: the wrapper
 ``kcbf_revision`` gives each bit a tie-high and a tie-low cell and wires
 the bit to one of them, so that a change of the upper metal alone can set
 another revision. The 32 cells are ``dont_touch`` and are placed beside the
@@ -1026,14 +1040,16 @@ layout constraints give the clocks this planned insertion delay, and
 13.1 Clocks and function
 ------------------------
 
-The 125 MHz grade is release 1.2 with bclk at 8.0 ns, hclk at 16.0 ns and
-qclk at 32.0 ns. ``dac_clk`` follows bclk, and rclk and the scan shift
+The 125 MHz grade is the 100 MHz part with bclk at 8.0 ns, hclk at
+16.0 ns and qclk at 32.0 ns. Release 1.3 is the grade of release 1.2, and
+release 1.5 the grade of release 1.4, whose sources it takes with the
+grade's own patch. ``dac_clk`` follows bclk, and rclk and the scan shift
 clock are unchanged. Every schedule counts cycles, so the function at the
-ports is release 1.2's cycle for cycle: the ADC to DAC latency of 6.5 bclk
-cycles, a transform in 22,528 hclk cycles, the fit and the ring's
-handshake. ``REVISION`` reads 1.2, and the part marking tells the grades
-apart. The pads, their order, the bond pads, the pins and the outline are
-release 1.2's.
+ports is that of its 100 MHz release cycle for cycle: the ADC to DAC
+latency of 6.5 bclk cycles, a transform in 22,528 hclk cycles, the fit
+and the ring's handshake. ``REVISION`` reads 1.2 on release 1.3 and 1.4
+on release 1.5, and the part marking tells the grades apart. The pads,
+their order, the bond pads, the pins and the outline are release 1.2's.
 
 13.2 Changes against release 1.2
 --------------------------------
@@ -1075,12 +1091,12 @@ grade. The other scan budgets are those of the interface document.
 14.1 Function and limits
 ------------------------
 
-The compact derivative is release 1.2 on a smaller die, for a shuttle
-priced by area. Its function, RTL and clocks are release 1.2's: the
-release sources with both ECO patches, synthesized afresh at 100 MHz
-into 38,251 cells with 4,213 registers. ``FB_TRIP`` is then an ordinary
+The compact derivative is release 1.4 on a smaller die, for a shuttle
+priced by area. Its function, RTL and clocks are release 1.4's: the
+release sources with the three patches, synthesized afresh at 100 MHz
+into 38,308 cells with 4,217 registers. ``FB_TRIP`` is then an ordinary
 scan flop on the chains, so the note on the untested flop in 8.1 does not
-apply, and ``REVISION`` reads 1.2; the part marking tells the parts apart.
+apply, and ``REVISION`` reads 1.4; the part marking tells the parts apart.
 Its level is ``kcbfc``, whose limits are those of the release at 100 MHz
 with a die of at most 5,017,600 um2. No target of section 1.1 is relaxed.
 The port list is release 1.2's, while the outline, the pad order and the
