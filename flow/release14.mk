@@ -75,8 +75,9 @@ kcbf14-finish: kcbf14-grt
 
 # ---------------------------------------------------------------- sign-off
 # The whole sign-off, then the project's own checks with their damaged
-# inputs, the placed design's flow and placement checks, the spare groups
-# and the equivalence of the routed netlist with the patched RTL. The
+# inputs, the placed design's flow and placement checks, the spare groups,
+# the equivalence of the routed netlist with the patched RTL and the
+# bench on damaged copies of the RTL, where each new test must fail. The
 # frozen check compares the pads with release 1.2, whose layout is built
 # first.
 KCBF14_BENCH_RTL  = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(KCBF14_DESIGN)'))['files']))")
@@ -110,6 +111,7 @@ kcbf14-checks: kcbf14-design
 	$(PYTHON) scripts/check_spares.py --groups $(KCBF14_SPARES) $(KCBF14_LAYOUT)/final.def || status=1; \
 	$(MAKE) kcbf14-spares-damaged || status=1; \
 	$(MAKE) kcbf14-equivalence || status=1; \
+	$(MAKE) ECO=kcbf14 ECO_DIR=$(KCBF14_SOURCE) eco-bench-damaged || status=1; \
 	exit $$status
 
 # A layout without one group must fail.
