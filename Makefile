@@ -240,10 +240,13 @@ signoff-extra-drc:
 signoff-extra-drc-eco1:
 	$(MAKE) signoff-extra-drc EXTRA_DRC_CONFIG=signoff/kcbf_eco1.toml EXTRA_DRC_NAME=eco1_extra_drc
 
-.PHONY: signoff-extra-drc-eco2
+.PHONY: signoff-extra-drc-eco2 signoff-extra-drc-kcbf14
 
 signoff-extra-drc-eco2:
 	$(MAKE) signoff-extra-drc EXTRA_DRC_CONFIG=signoff/kcbf_eco2.toml EXTRA_DRC_NAME=eco2_extra_drc
+
+signoff-extra-drc-kcbf14:
+	$(MAKE) signoff-extra-drc EXTRA_DRC_CONFIG=signoff/kcbf14.toml EXTRA_DRC_NAME=kcbf14_extra_drc
 
 # Chains within one flop of each other (the trace's spread condition): a
 # copy of the netlist whose chains are 2 and 2,147 flops long, with every
