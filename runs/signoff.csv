@@ -63,3 +63,19 @@ kcbf125,setup_slack_ns,0.533218
 kcbf125,synth_cells,38720
 kcbf125,timed_endpoints,22344
 kcbf125,wire_length_um,2.56508e+06
+kcbfc,bench_lanes,2
+kcbfc,bench_latency_cycles,6.5
+kcbfc,bench_transform_cycles,22528
+kcbfc,cell_area_um2,658567
+kcbfc,core_area_um2,2.33539e+06
+kcbfc,die_area_um2,5.0176e+06
+kcbfc,excepted_endpoints,5684
+kcbfc,exceptions,17
+kcbfc,hold_slack_ns,0.081787
+kcbfc,max_delays_ns,50
+kcbfc,period_ns,10
+kcbfc,power_mw,87.5468
+kcbfc,setup_slack_ns,1.60786
+kcbfc,synth_cells,38282
+kcbfc,timed_endpoints,22034
+kcbfc,wire_length_um,2.32647e+06
