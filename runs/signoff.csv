@@ -63,6 +63,22 @@ kcbf125,setup_slack_ns,0.533218
 kcbf125,synth_cells,38720
 kcbf125,timed_endpoints,22344
 kcbf125,wire_length_um,2.56508e+06
+kcbf14,bench_lanes,2
+kcbf14,bench_latency_cycles,6.5
+kcbf14,bench_transform_cycles,22528
+kcbf14,cell_area_um2,661450
+kcbf14,core_area_um2,2.91795e+06
+kcbf14,die_area_um2,5.85253e+06
+kcbf14,excepted_endpoints,5684
+kcbf14,exceptions,17
+kcbf14,hold_slack_ns,0.068706
+kcbf14,max_delays_ns,50
+kcbf14,period_ns,10
+kcbf14,power_mw,90.1129
+kcbf14,setup_slack_ns,1.61209
+kcbf14,synth_cells,38282
+kcbf14,timed_endpoints,22034
+kcbf14,wire_length_um,2.42602e+06
 kcbfc,bench_lanes,2
 kcbfc,bench_latency_cycles,6.5
 kcbfc,bench_transform_cycles,22528
