@@ -50,19 +50,19 @@ kcbf-layout,wire_length_um,2.51635e+06
 kcbf125,bench_lanes,2
 kcbf125,bench_latency_cycles,6.5
 kcbf125,bench_transform_cycles,22528
-kcbf125,cell_area_um2,681953
+kcbf125,cell_area_um2,678145
 kcbf125,core_area_um2,2.91795e+06
 kcbf125,die_area_um2,5.85253e+06
-kcbf125,excepted_endpoints,5672
+kcbf125,excepted_endpoints,5680
 kcbf125,exceptions,17
-kcbf125,hold_slack_ns,0.044468
+kcbf125,hold_slack_ns,0.055318
 kcbf125,max_delays_ns,80
 kcbf125,period_ns,8
-kcbf125,power_mw,109.305
-kcbf125,setup_slack_ns,0.533218
-kcbf125,synth_cells,38720
-kcbf125,timed_endpoints,22344
-kcbf125,wire_length_um,2.56508e+06
+kcbf125,power_mw,109.414
+kcbf125,setup_slack_ns,0.493861
+kcbf125,synth_cells,38566
+kcbf125,timed_endpoints,22368
+kcbf125,wire_length_um,2.55391e+06
 kcbf14,bench_lanes,2
 kcbf14,bench_latency_cycles,6.5
 kcbf14,bench_transform_cycles,22528
