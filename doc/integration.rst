@@ -158,9 +158,13 @@ ratios, and ``RESULT_SEQ`` again, and repeating if it changed. A ratio
 gives the growth per turn as its magnitude and the tune as its angle.
 
 Software tells the releases apart by a read of address 0x004 after
-``rst_n``. A release 1.1 die answers OK with ``REVISION`` (0x00000101 for
-1.1), a release 1.0 die answers BAD_ADDR. The other registers are the same
-on both.
+``rst_n``. A release 1.0 die answers BAD_ADDR, and later dies answer OK
+with ``REVISION``: 0x00000101 on release 1.1, 0x00000102 on release 1.2,
+0x00000104 on release 1.4 (interface document, 3.1). Release 1.4 keeps
+every register of release 1.2, and its behaviour differs in the table
+writes while the counter is not aligned, the fit's limits where
+``FIT_P_MIN`` exceeds ``FIT_P_MAX``, and trigger inputs held across a
+reset (datasheet, 1.3).
 
 9. Hand-off views
 =================
