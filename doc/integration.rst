@@ -265,42 +265,43 @@ read-back.
 10. The 125 MHz grade
 =====================
 
-The 125 MHz grade is release 1.2's function on a layout of its own, with
-bclk at 8.0 ns. A board built for release 1.2 takes it unchanged: the
-pads, their order, the bond pads, the pins and the outline are release
-1.2's, and the sign-off's frozen check holds the grade to them.
-``REVISION`` reads 1.2 on both, so software cannot tell the grades apart,
-and the part marking does. The function at the ports is release 1.2's
-cycle for cycle, and the datasheet, section 13, gives what changed inside.
+The 125 MHz grade is the 100 MHz part's function on a layout of its own,
+with bclk at 8.0 ns: release 1.3 is the grade of release 1.2, and release
+1.5 the grade of release 1.4. A board built for release 1.2 takes either
+unchanged: the pads, their order, the bond pads, the pins and the outline
+are release 1.2's, and the sign-off's frozen check holds the grade to
+them. ``REVISION`` reads 1.2 on release 1.3 and 1.4 on release 1.5, as on
+the 100 MHz release of the same function, so the part marking tells the
+grades apart. The function at the ports is that release's cycle for
+cycle, and the datasheet, section 13, gives what changed inside.
 
-The grade's figures below are those of its layout, run 18, which run 21
-rebuilt byte for byte as release 1.3, at the slow
-corner where the insertion delay is largest, and the largest skew over the
+The figures below are those of release 1.5 (run 26), at the slow corner
+where the insertion delay is largest, and the largest skew over the
 three corners.
 
 ==================================  ============  ============
 Figure                              Measured      Target
 ==================================  ============  ============
-Insertion delay, bclk pad to sink   2.664 ns      3.5 ns
-Skew within a domain                0.163 ns      0.6 ns
-Skew across a crossing (bound)      0.209 ns      0.8 ns
-``dac_clk`` pin after falling bclk  9.31 ns       none
-ADC to DAC latency at the pins      7.66 bclk     10 bclk
+Insertion delay, bclk pad to sink   2.673 ns      3.5 ns
+Skew within a domain                0.146 ns      0.6 ns
+Skew across a crossing (bound)      0.178 ns      0.8 ns
+``dac_clk`` pin after falling bclk  9.34 ns       none
+ADC to DAC latency at the pins      7.67 bclk     10 bclk
 ==================================  ============  ============
 
-``dac_clk`` rises 9.31 ns after the falling bclk edge at the slow corner,
-so the DAC takes each word 1.66 bclk cycles after the edge that launched
-it. At 8 ns the DAC window keeps 0.69 ns of setup and 0.48 ns of hold at
-the slow corner, and 0.53 ns and 1.22 ns at the fast one, against the
+``dac_clk`` rises 9.34 ns after the falling bclk edge at the slow corner,
+so the DAC takes each word 1.67 bclk cycles after the edge that launched
+it. At 8 ns the DAC window keeps 0.59 ns of setup and 0.50 ns of hold at
+the slow corner, and 0.49 ns and 1.24 ns at the fast one, against the
 interface document's 4.0 ns and 1.0 ns.
 
 The tester must drive the ADC pins 2.0 to 10.0 ns after the bclk edge in
 scan shift, as the ADC does in operation. A release 1.2 test program,
 which changes them at the edge, misses hold at the grade's ADC sample
 registers. The other scan budgets are release 1.2's. The scan chains of
-the grade hold 4,297 flops in four chains of 1,074 and 1,075, ``FB_TRIP``
-among them, so the release 1.2 patterns do not apply and the grade needs
-patterns of its own.
+release 1.5 hold 4,301 flops in four chains of 1,075 and 1,076,
+``FB_TRIP`` among them, so the release 1.2 patterns do not apply and the
+grade needs patterns of its own.
 
 The grade's hand-off views are made and read back like the release's
 (section 9) by ``make grade-views``, in ``build/kcbf125/views``, and its
