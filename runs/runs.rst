@@ -39,6 +39,9 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 22   kcbfc_layout               fbae061   global route  +1.534     0         +0.101    9         n/a  1.669         71.5 %
 23   kcbfc_layout               2ff704a   trial route   +1.609     0         +0.093    9         0    1.671         71.5 %
 24   release_rebuild24          2ff704a   sign-off      +0.533     0         +0.044    2         0    1.696         58.1 %
+25   release14 (release 1.4)    6e61d29   sign-off      +1.612     0         +0.069    2         0    1.676         57.4 %
+26   release14 (release 1.5)    6e61d29   sign-off      +0.494     0         +0.055    1         0    1.692         58.0 %
+27   release14 (derivative)     6e61d29   sign-off      +1.608     0         +0.082    7         0    1.673         71.6 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -128,3 +131,9 @@ Run 24 rebuilt releases 1.0 to 1.3 from a clean checkout of commit
 2ff704a after the derivative's changes to the shared scripts
 (``runs/release_rebuild24.rst``). Every DEF came out byte for byte as in
 run 21; like runs 20 and 21 its row gives the grade's figures.
+
+Runs 25 to 27 laid out release 1.4, the grade as release 1.5 and the
+derivative with the three fixes of the third patch and ran each whole
+sign-off (``runs/release14.rst``). Release 1.4's first layout missed hold
+in shift by 4 ps at an ADC register; its row gives the second layout,
+whose route stage repairs hold in both modes.
