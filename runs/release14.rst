@@ -145,9 +145,13 @@ by 0.247 ns of setup at the slow corner::
    DAC setup fast +0.479 and +0.584 ns, apart 0.105 ns
    CONVERTER PINS FAIL
 
-At ``dac_data[13]`` the second seed's repair sized the DAC data register
-up (``sg13g2_sdfrbpq_2`` for ``_1``, 0.12 ns less to the pad) and its
-``dac_clk`` line arrives 0.11 ns later. Both seeds keep at least
+At ``dac_data[13]`` the placement's timing repair sized the DAC data
+register down from ``sg13g2_sdfrbpq_2`` to ``_1`` in the first seed and
+left it in the second, which then has 0.12 ns less to the pad, and the
+second seed's ``dac_clk`` line arrives 0.11 ns later. The flow holds the
+DAC nets from repair but not the registers' size, and the line's delay
+cells take their places from global placement. Holding both would
+address the two parts; it was not tried. Both seeds keep at least
 +0.479 ns of setup and +0.405 ns of hold. The miss stands in
 ``signoff/pending`` as ``kcbf125-converter-pins``; no fix was tried.
 
