@@ -209,8 +209,11 @@ took 918 s, within the 20-minute aim. CI of commit 6e61d29 had passed in
 * The grade's DAC window split between placement seeds fails its check
   (section 3), and the derivative's utilization fails the release check
   (section 4); both stand in ``signoff/pending``.
-* The kit's extra DRC rules were not run on the grade's and the
-  derivative's new layouts.
+* The kit's extra DRC rules were run on the derivative's layout alone
+  (``make signoff-extra-drc EXTRA_DRC_CONFIG=signoff/kcbfc.toml
+  EXTRA_DRC_NAME=kcbfc_extra_drc``, 29 minutes) and on the grade's
+  (``EXTRA_DRC_CONFIG=signoff/kcbf125.toml``, about 50 minutes), and
+  found no marker on either.
 * Release 1.4's insertion delay is higher than release 1.2's for reasons
   not analysed.
 * The hand-off views of release 1.5 and of the derivative were not made.
