@@ -511,8 +511,10 @@ GRADE_LAYOUT   ?= $(GRADE_DIR)/layout
 GRADE_CORES    ?= 6
 GRADE_VARS      = KCBF_GRADE=125 NUM_CORES=$(GRADE_CORES) SYNTH_DIR=$(GRADE_DIR)/synth LAYOUT_DIR=$(GRADE_LAYOUT) \
                   LAYOUT_NETLIST=$(GRADE_DIR)/synth/kcbf_chip.v LAYOUT_CONFIG=flow/kcbf125.mk \
-                  LAYOUT_PLACE_HOOKS="flow/grade_place.tcl flow/port_registers.tcl flow/reset_tree.tcl" \
-                  LAYOUT_CTS_HOOKS="flow/grade_cts.tcl flow/adc_line_size.tcl flow/dac_line.tcl" \
+                  LAYOUT_PLACE_HOOKS="flow/grade_place.tcl flow/port_registers.tcl flow/reset_tree.tcl \
+                    flow/grade_resize.tcl flow/dac_registers.tcl" \
+                  LAYOUT_CTS_HOOKS="flow/grade_trunk.tcl flow/grade_cts.tcl flow/adc_line_size.tcl \
+                    flow/dac_line.tcl flow/dac_registers.tcl" \
                   LAYOUT_ROUTE_HOOKS="flow/grade_route.tcl flow/spare_groups.tcl"
 
 .PHONY: grade-design grade-function grade-function-full grade-synth grade-place grade-cts grade-grt \

@@ -28,10 +28,20 @@ export SETUP_SLACK_MARGIN = 0.4
 # its nets and the DAC data nets are held from repair.
 export POST_GLOBAL_PLACE_TCL = $(LAYOUT_FLOW_DIR)/grade_place.tcl
 
+# The DAC data registers keep one size from the first repair on, released
+# only for the tree builder (dac_registers.tcl). Repair had left two
+# placements with them at _1 and at _2, 0.25 ns apart in the DAC window's
+# setup at the slow corner. _1 is the scan swap's choice for 12 of the 14,
+# and with it the DAC window's narrowest side over the three corners was
+# 0.479 ns, against 0.405 ns with _2 (the two placements of run 26).
+export DAC_REGISTER_CELL    = sg13g2_sdfrbpq_1
+export PRE_RESIZE_TCL       = $(LAYOUT_FLOW_DIR)/grade_resize.tcl
+
 # ============================================================================
 # Clock tree
 # ============================================================================
 
+export PRE_CTS_TCL  = $(LAYOUT_FLOW_DIR)/grade_trunk.tcl
 export POST_CTS_TCL = $(LAYOUT_FLOW_DIR)/grade_cts.tcl
 
 # The dac_clk line's delay cells after the tree. Sized on the tree, the pair
