@@ -394,7 +394,9 @@ ADC line                   two ``dlygate4sd3`` and a third cell sized      with 
                            held from repair
 DAC registers              beside their pads, with a buffer of their own   the wire from registers placed among the drive
                            for the scan chain and the nets to the pads     logic, and the chain's wire on the same net,
-                           held from repair                                split two seeds by 0.18 ns
+                           held from repair; all 14 as ``sdfrbpq_1``,      split two seeds by 0.18 ns; repair left the
+                           held from repair but for the tree builder       registers at ``_1`` in one seed and ``_2`` in
+                                                                           the other, 0.25 ns apart
 DAC hold in the flow       left out of repair at every stage and timed     with two corners loaded the flow gives
                            by the sign-off's modes and the path reports    ``dac_clk`` the slow delays at the fast corner
                            one corner at a time                            and added hold cells that one corner at a time

@@ -275,24 +275,24 @@ the 100 MHz release of the same function, so the part marking tells the
 grades apart. The function at the ports is that release's cycle for
 cycle, and the datasheet, section 13, gives what changed inside.
 
-The figures below are those of release 1.5 (run 26), at the slow corner
+The figures below are those of release 1.5 (run 28), at the slow corner
 where the insertion delay is largest, and the largest skew over the
 three corners.
 
 ==================================  ============  ============
 Figure                              Measured      Target
 ==================================  ============  ============
-Insertion delay, bclk pad to sink   2.673 ns      3.5 ns
-Skew within a domain                0.146 ns      0.6 ns
-Skew across a crossing (bound)      0.178 ns      0.8 ns
-``dac_clk`` pin after falling bclk  9.34 ns       none
-ADC to DAC latency at the pins      7.67 bclk     10 bclk
+Insertion delay, bclk pad to sink   2.729 ns      3.5 ns
+Skew within a domain                0.126 ns      0.6 ns
+Skew across a crossing (bound)      0.150 ns      0.8 ns
+``dac_clk`` pin after falling bclk  9.41 ns       none
+ADC to DAC latency at the pins      7.68 bclk     10 bclk
 ==================================  ============  ============
 
-``dac_clk`` rises 9.34 ns after the falling bclk edge at the slow corner,
-so the DAC takes each word 1.67 bclk cycles after the edge that launched
-it. At 8 ns the DAC window keeps 0.59 ns of setup and 0.50 ns of hold at
-the slow corner, and 0.49 ns and 1.24 ns at the fast one, against the
+``dac_clk`` rises 9.41 ns after the falling bclk edge at the slow corner,
+so the DAC takes each word 1.68 bclk cycles after the edge that launched
+it. At 8 ns the DAC window keeps 0.60 ns of setup and 0.48 ns of hold at
+the slow corner, and 0.50 ns and 1.23 ns at the fast one, against the
 interface document's 4.0 ns and 1.0 ns.
 
 The tester must drive the ADC pins 2.0 to 10.0 ns after the bclk edge in

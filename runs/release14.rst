@@ -152,8 +152,10 @@ second seed's ``dac_clk`` line arrives 0.11 ns later. The flow holds the
 DAC nets from repair but not the registers' size, and the line's delay
 cells take their places from global placement. Holding both would
 address the two parts; it was not tried. Both seeds keep at least
-+0.479 ns of setup and +0.405 ns of hold. The miss stands in
-``signoff/pending`` as ``kcbf125-converter-pins``; no fix was tried.
++0.479 ns of setup and +0.405 ns of hold. The miss stood in
+``signoff/pending`` as ``kcbf125-converter-pins``. Run 28
+(``runs/release15.rst``) holds the registers at one size, which brought
+the split to 0.018 ns.
 
 4. The derivative (run 27)
 ==========================
@@ -214,6 +216,19 @@ took 918 s, within the 20-minute aim. CI of commit 6e61d29 had passed in
   EXTRA_DRC_NAME=kcbfc_extra_drc``, 29 minutes) and on the grade's
   (``EXTRA_DRC_CONFIG=signoff/kcbf125.toml``, about 50 minutes), and
   found no marker on either.
-* Release 1.4's insertion delay is higher than release 1.2's for reasons
-  not analysed.
+* Release 1.4's insertion delay is 0.45 ns higher than release 1.2's,
+  within its 3.5 ns limit. The clock report run again on both final
+  layouts gave 2.686 and 2.235 ns, and the extra delay was put in by the
+  tree stage. Global placement of release 1.4's netlist put the transform
+  clock gate (``u_core.u_xform.u_xform_gate``) south of the row of the
+  offset RAM and the first history RAM, while 270 of its 400 registers
+  lie north of it. The tree builder led that tree round the row, in 8
+  levels where release 1.0 had 5 (1.61 ns against 0.82 ns at the tree
+  stage), hclk became the latest tree, and ``clock_repair.tcl`` then put
+  delay cells of 0.42 ns on bclk and 0.32 ns on qclk to bring them level
+  with it. A replay of the tree stage on release 1.4's placed design, with
+  the transform and fit gates placed at their registers' centroid before
+  their trees were built, took the latest sink from 2.752 to 2.489 ns by
+  the placement estimate, about half the difference. The change is not in
+  the flow, since release 1.4 meets its limit and was not laid out again.
 * The hand-off views of release 1.5 and of the derivative were not made.

@@ -42,6 +42,7 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 25   release14 (release 1.4)    6e61d29   sign-off      +1.612     0         +0.069    2         0    1.676         57.4 %
 26   release14 (release 1.5)    6e61d29   sign-off      +0.494     0         +0.055    1         0    1.692         58.0 %
 27   release14 (derivative)     6e61d29   sign-off      +1.608     0         +0.082    7         0    1.673         71.6 %
+28   release15 (release 1.5)    065c3b0   sign-off      +0.497     0         +0.086    4         0    1.693         58.0 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -137,3 +138,8 @@ derivative with the three fixes of the third patch and ran each whole
 sign-off (``runs/release14.rst``). Release 1.4's first layout missed hold
 in shift by 4 ps at an ADC register; its row gives the second layout,
 whose route stage repairs hold in both modes.
+
+Run 28 laid out release 1.5 again with the DAC data registers held at one
+size (``runs/release15.rst``), after run 26's two placement seeds had
+split the DAC window by 0.247 ns. The split is now 0.018 ns, and release
+1.5 is run 28's layout.
