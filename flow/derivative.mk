@@ -200,3 +200,12 @@ kcbfc-checks: kcbfc-design
 	$(MAKE) kcbfc-trial-checks KCBFC_TRIAL_DIR=$(KCBFC_SIGNOFF) || status=1; \
 	$(MAKE) kcbfc-layout-checks || status=1; \
 	exit $$status
+
+# The hand-off views, each read back, with the damaged copies that must
+# fail their read-back
+.PHONY: kcbfc-views
+
+kcbfc-views: kcbfc-design
+	$(MAKE) kcbfc-route
+	$(MAKE) $(KCBFC_OWN_VARS) VIEWS_DIR=$(KCBFC_DIR)/views VIEWS_DAMAGED_DIR=$(KCBFC_DIR)/views_damaged \
+	  views-read views-damaged
