@@ -231,4 +231,8 @@ took 918 s, within the 20-minute aim. CI of commit 6e61d29 had passed in
   their trees were built, took the latest sink from 2.752 to 2.489 ns by
   the placement estimate, about half the difference. The change is not in
   the flow, since release 1.4 meets its limit and was not laid out again.
-* The hand-off views of release 1.5 and of the derivative were not made.
+* The hand-off views of release 1.5 and of the derivative were not made
+  in these runs. ``make grade-views`` made release 1.5's on run 28's
+  layout (``runs/release15.rst``), and ``make kcbfc-views`` the
+  derivative's on run 27's layout, each view read back and each damaged
+  copy failing.

@@ -108,6 +108,11 @@ Global-route overflow          1                   4
 The DAC window's narrowest side is the worse of each run's two
 placements, since either could have been the one laid out.
 
+``make grade-views`` wrote the hand-off views of this layout and read
+each back at every corner in both modes (functional setup +0.501 ns and
+hold +0.095 ns at the fast corner); each damaged copy failed its
+read-back.
+
 4. Not run
 ==========
 
