@@ -113,8 +113,8 @@ each back at every corner in both modes (functional setup +0.501 ns and
 hold +0.095 ns at the fast corner); each damaged copy failed its
 read-back.
 
-4. Not run
-==========
+``make signoff-extra-drc EXTRA_DRC_CONFIG=signoff/kcbf125.toml
+EXTRA_DRC_NAME=kcbf125_extra_drc`` ran the kit's deck with its extra
+rules on this layout (55 minutes) and found no marker::
 
-The kit's extra DRC rules were not run on this layout; run 26's layout
-passed them.
+   PASS  drc          3 of 3 items passed, 3270 s
