@@ -43,6 +43,7 @@ Run  Record                     Commit    Stage         WNS (ns)   TNS (ns)  Hol
 26   release14 (release 1.5)    6e61d29   sign-off      +0.494     0         +0.055    1         0    1.692         58.0 %
 27   release14 (derivative)     6e61d29   sign-off      +1.608     0         +0.082    7         0    1.673         71.6 %
 28   release15 (release 1.5)    065c3b0   sign-off      +0.497     0         +0.086    4         0    1.693         58.0 %
+29   release29                  065c3b0   sign-off      +0.497     0         +0.086    4         0    1.693         58.0 %
 ===  =========================  ========  ============  =========  ========  ========  ========  ===  ============  ===========
 
 Run 1's slack is the synthesis estimate of the layout and its area the
@@ -143,3 +144,8 @@ Run 28 laid out release 1.5 again with the DAC data registers held at one
 size (``runs/release15.rst``), after run 26's two placement seeds had
 split the DAC window by 0.247 ns. The split is now 0.018 ns, and release
 1.5 is run 28's layout.
+
+Run 29 is the release run of releases 1.4 and 1.5, ``make signoff`` on a
+clean checkout with an empty build folder (``runs/release29.rst``). Every
+DEF came out byte for byte as in runs 14, 25, 27 and 28; like runs 20 and
+21 its row gives the grade's figures.
